@@ -1,0 +1,157 @@
+Partition boundaries
+====================
+
+The bank partition ``mmu_bank`` and the walker partition ``mmu_walker`` are
+hardened once and instantiated by ``mmu`` without parameter overrides. Every
+boundary input is captured in a flop and every boundary output comes from a
+flop on both sides, so a boundary net carries one cycle of wire. Both
+partitions take a synchronous active-low ``rst_n``, registered at the top.
+Field positions are the constants of ``mmu_pkg``.
+
+Bank
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``req_valid``, ``req_port``, ``req_data``
+     - in
+     - 1, 1, 81
+     - lookup from the front end F2 flop, bits 80:0 of the lookup request
+   * - ``rsp_valid``, ``rsp_port``, ``rsp_walk``, ``rsp_data``
+     - out
+     - 1, 1, 1, 66
+     - response from the B4 flop, bits 65:0 of the lookup response; ``rsp_walk`` marks a walk result
+   * - ``slot_req``
+     - out
+     - 1
+     - a command is waiting for a cycle without a lookup
+   * - ``miss_valid``, ``miss_port``, ``miss_cause``, ``miss_data``
+     - out
+     - 1, 1, 2, 81
+     - a lookup that missed, from the B4 flop, with its request
+   * - ``cmd_valid``, ``cmd_op``, ``cmd_port``, ``cmd_set``, ``cmd_aux``, ``cmd_data``
+     - in
+     - 1, 3, 1, 8, 12, 64
+     - one command of the shared command bus
+   * - ``cmd_credit``
+     - out
+     - 1
+     - one command has left the bank's command queue
+
+A lookup entering B1 leaves B4 exactly three cycles later as either a
+response (``rsp_walk`` low) or a miss, never both. ``miss_cause`` is 0 when
+no entry matched, 1 when an entry matched but refused the access, 2 when a
+way had a parity error and 3 when more than one way matched. A way with a
+parity error, and every matching way of a multiple hit, is invalidated.
+
+The bank queues up to ``CMD_QUEUE`` commands, and the back end keeps one
+credit for each queue place. A command runs in a cycle without a lookup in
+B1. ``slot_req`` is high while the queue holds a command, and the front end
+leaves one F2 slot of the bank empty once it has been high for four cycles.
+Commands run in order.
+
+.. list-table:: Commands
+   :header-rows: 1
+
+   * - ``cmd_op``
+     - Name
+     - Fields
+     - Action
+   * - 1
+     - ``FILL0``
+     - ``cmd_set``, ``cmd_port``, ``cmd_aux`` 5:0 tag, ``cmd_data`` entry bits 63:0
+     - first beat of a fill, always followed by ``FILL1`` to the same bank
+   * - 2
+     - ``FILL1``
+     - ``cmd_data`` entry bits 127:64
+     - reads the set, writes the entry over a valid way that holds the same tag, ``pid`` and ``lpid``, else an invalid way, else the pseudo-LRU victim, and returns the translation to ``cmd_port`` as a walk result
+   * - 3
+     - ``RESPOND``
+     - ``cmd_port``, ``cmd_aux`` 5:0 tag, ``cmd_data`` 59:0 response bits 65:6
+     - returns a walk result to ``cmd_port``
+   * - 4
+     - ``INV_SET``
+     - ``cmd_set``, ``cmd_aux`` ``lpid``, ``cmd_data`` 29:0 effective address bits 51:22, 49:30 ``pid``, 51:50 size
+     - invalidates each way of the set that an address invalidation covers
+   * - 5
+     - ``SWEEP``
+     - ``cmd_set``, ``cmd_aux`` ``lpid``, ``cmd_data`` 19:0 ``pid``, 21:20 kind
+     - invalidates each way of the set that a process or partition invalidation covers
+   * - 6
+     - ``FLASH``
+     - 
+     - clears every valid bit of the bank
+
+A way is covered by an ``INV_SET`` when it is valid, its ``pid`` and ``lpid``
+match, and its tag matches on the effective-address bits above the larger of
+the invalidation's size and the entry's size. While a sweep is in progress,
+from the ``SWEEP`` of set 0 to the ``SWEEP`` of set 255, a lookup whose IDs
+the sweep covers is handled as a miss.
+
+Walker
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Dir
+     - Width
+     - Meaning
+   * - ``ptcr``, ``walk_enable``
+     - in
+     - 64, 1
+     - from the register file
+   * - ``wr_valid``, ``wr_ready``
+     - in, out
+     - 1, 1
+     - walk request handshake; ready while an engine is free
+   * - ``wr_id``, ``wr_epn``, ``wr_pid``, ``wr_lpid``, ``wr_acc``, ``wr_priv``
+     - in
+     - 5, 40, 20, 12, 2, 1
+     - the miss queue entry of the first miss and the fields the walk depends on
+   * - ``wd_valid``, ``wd_ready``
+     - out, in
+     - 1, 1
+     - walk result handshake
+   * - ``wd_id``, ``wd_status``, ``wd_entry``
+     - out
+     - 5, 2, 128
+     - the request's ``wr_id``, its status and, when translated, the entry to fill with its parity
+   * - ``wi_valid``, ``wi_ready``
+     - in, out
+     - 1, 1
+     - invalidation handshake
+   * - ``wi_kind``, ``wi_size``, ``wi_epn``, ``wi_pid``, ``wi_lpid``
+     - in
+     - 2, 2, 40, 20, 12
+     - the invalidation's fields
+   * - ``wi_done``
+     - out
+     - 1
+     - pulse: the walk cache has finished the invalidation and every marked walk has restarted
+   * - ``wi_hold``
+     - out
+     - 1
+     - a walk restarted by an invalidation has not yet completed
+   * - ``l2_*``
+     - 
+     - 
+     - the L2 port of the top, with its port flops in the walker
+   * - ``ev_cas``
+     - out
+     - 1
+     - one-cycle pulse for each compare-and-swap sent
+
+On ``wi_valid`` the walker marks each walk in flight that the invalidation
+can affect, including a finished walk whose result has not been taken.
+A marked walk drops what it has read and restarts at the process-table
+lookup. Process, partition and all-invalidations clear the matching
+process-table cache entries before any marked walk restarts. Until the walk
+cache has finished the invalidation, a walk-cache hit that the invalidation
+covers is treated as a miss.
