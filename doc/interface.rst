@@ -195,7 +195,8 @@ Lookup response
      - zero
 
 For every status but translated, bits 63:6 are zero. Every accepted request
-gets exactly one response. A hit is seen at ``lk*_rsp_valid`` in the sixth
+gets exactly one response, unless a core reset takes effect first (see
+`Resets`_). A hit is seen at ``lk*_rsp_valid`` in the sixth
 cycle after the cycle of its request handshake, and hits of one port return
 in the order of their requests. A request that misses returns later, out of
 order, and is matched by its tag. The block does not require tags to be
@@ -321,20 +322,26 @@ Invalidation
      - 
      - reserved, ignored
 
-An address invalidation covers the translations of ``lpid`` and ``pid`` whose
-page overlaps the range of ``size`` bytes aligned around ``epn``. A process
-invalidation covers those of ``lpid`` and ``pid``, a partition invalidation
-those of ``lpid``, and an all-invalidation every translation. Each also
-removes what the block keeps of the page-table entries above those
-translations. Software that changes a page-table entry in place must
-invalidate it with at least the page's size.
+An address invalidation covers the translations of ``lpid`` and ``pid`` for
+the addresses in the range of ``size`` bytes that holds ``epn``, aligned to
+its size. A translation of a larger page is covered only for the addresses in
+that range. A process invalidation covers the translations of ``lpid`` and
+``pid``, a partition invalidation those of ``lpid``, and an all-invalidation
+every translation. Each also removes what the block keeps of the page-table
+entries above those translations, and an address invalidation removes every
+such entry whose range overlaps its own. Software that changes a page-table
+entry in place must invalidate it with at least the page's size.
 
 One invalidation is accepted at a time, and ``inv_ready`` stays low from its
-acceptance to its ``inv_done``. A lookup accepted after the cycle of
-``inv_done`` never returns a translation that the invalidation covers unless
-it was read from the page tables after the invalidation was accepted. A
-lookup accepted between acceptance and ``inv_done`` may return the old or the
-new translation.
+acceptance to its ``inv_done``. After ``inv_done`` it stays low while a walk
+that an invalidation restarted has not finished, so a stream of
+invalidations cannot restart one walk twice.
+
+No response seen after the cycle of ``inv_done`` carries a translation that
+the invalidation covers, unless it was read from the page tables after the
+invalidation was accepted. This holds for lookups accepted before the
+invalidation too. A response seen between acceptance and ``inv_done`` may
+carry the old or the new translation.
 
 Registers
 ---------
@@ -438,3 +445,16 @@ The error address registers keep the first error while any bit of
 partition-table reads issued after its write response, and clears the
 process-table cache. Walks in flight are not restarted, so a change of
 ``PTCR`` must be followed by an all-invalidation.
+
+Resets
+------
+
+``rst_n`` and ``axi_rst_n`` are asserted asynchronously and released at any
+time, in either order. Their minimum lengths, the edges at which each ready
+falls and rises, and what each reset clears are given in :doc:`spec`,
+section Resets. No port takes a transfer while the logic behind it is in
+reset. A lookup or invalidation taken in the first edges of a core reset,
+before the reset reaches the logic, is dropped without a response. While the
+core is in reset the AXI4-Lite readies stay low, and a transfer accepted
+before the core reset began that has not been answered completes with
+SLVERR (a read returns zero with it).

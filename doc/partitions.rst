@@ -4,9 +4,19 @@ Partition boundaries
 The bank partition ``mmu_bank`` and the walker partition ``mmu_walker`` are
 hardened once and instantiated by ``mmu`` without parameter overrides. Every
 boundary input is captured in a flop and every boundary output comes from a
-flop on both sides, so a boundary net carries one cycle of wire. Both
-partitions take a synchronous active-low ``rst_n``, registered at the top.
-Field positions are the constants of ``mmu_pkg``.
+flop on both sides, so a boundary net carries one cycle of wire. The one
+exception is the walker's ``l2_rsp_id``, which comes from the top's port and
+selects an engine's context before its first flop. Both partitions take a
+synchronous active-low ``rst_n``, registered at the top, and capture it in
+their own flop, so they enter and leave reset one edge after the top's
+logic. Field positions are the constants of ``mmu_pkg``.
+
+Because both sides are registered, a valid/ready pair across the boundary
+works as follows. The sender raises valid for one cycle for each transfer,
+and every valid is a transfer. It may send in any cycle in which the ready
+that it has captured is high. The receiver keeps ready high only while it
+has room for three more transfers, which covers the transfers sent before a
+low ready reaches the sender.
 
 Bank
 ----
@@ -37,7 +47,7 @@ Bank
    * - ``cmd_valid``, ``cmd_op``, ``cmd_port``, ``cmd_set``, ``cmd_aux``, ``cmd_data``
      - in
      - 1, 3, 1, 8, 12, 64
-     - one command of the shared command bus
+     - one command of the command bus to all four banks
    * - ``cmd_credit``
      - out
      - 1
@@ -50,10 +60,15 @@ way had a parity error and 3 when more than one way matched. A way with a
 parity error, and every matching way of a multiple hit, is invalidated.
 
 The bank queues up to ``CMD_QUEUE`` commands, and the back end keeps one
-credit for each queue place. A command runs in a cycle without a lookup in
-B1. ``slot_req`` is high while the queue holds a command, and the front end
-leaves one F2 slot of the bank empty once it has been high for four cycles.
-Commands run in order.
+credit for each queue place. ``cmd_credit`` pulses once for each command,
+``FILL0`` and ``FILL1`` included, at the end of the cycle in which it leaves
+the queue. Commands run in order, each in a cycle without a lookup in B1.
+``slot_req`` is high while the queue holds a command. While the front end
+has captured it high, it sends at most four lookups in a row to the bank
+and then leaves one F2 slot of the bank empty, so a command waits at most
+seven cycles at the head of the queue. ``FILL1`` waits for the cycle that
+starts at the B3 edge of its ``FILL0``, two cycles after the ``FILL0``
+slot, since only then is its way known.
 
 .. list-table:: Commands
    :header-rows: 1
@@ -65,11 +80,11 @@ Commands run in order.
    * - 1
      - ``FILL0``
      - ``cmd_set``, ``cmd_port``, ``cmd_aux`` 5:0 tag, ``cmd_data`` entry bits 63:0
-     - first beat of a fill, always followed by ``FILL1`` to the same bank
+     - first beat of a fill, sent in the cycle before its ``FILL1``; reads the set and chooses a valid way that holds the same tag, ``pid`` and ``lpid``, else an invalid way, else the pseudo-LRU victim
    * - 2
      - ``FILL1``
      - ``cmd_data`` entry bits 127:64
-     - reads the set, writes the entry over a valid way that holds the same tag, ``pid`` and ``lpid``, else an invalid way, else the pseudo-LRU victim, and returns the translation to ``cmd_port`` as a walk result
+     - writes the entry into that way, sets its valid bit, makes it most recently used, and returns the translation to ``cmd_port`` as a walk result
    * - 3
      - ``RESPOND``
      - ``cmd_port``, ``cmd_aux`` 5:0 tag, ``cmd_data`` 59:0 response bits 65:6
@@ -89,9 +104,14 @@ Commands run in order.
 
 A way is covered by an ``INV_SET`` when it is valid, its ``pid`` and ``lpid``
 match, and its tag matches on the effective-address bits above the larger of
-the invalidation's size and the entry's size. While a sweep is in progress,
-from the ``SWEEP`` of set 0 to the ``SWEEP`` of set 255, a lookup whose IDs
-the sweep covers is handled as a miss.
+the invalidation's size and the entry's size. ``INV_SET`` and ``SWEEP``
+clear the valid bits of the covered ways at their B3 edge, and ``FLASH`` at
+the end of its cycle. Lookups read the valid bits in B1, so a lookup whose
+B1 cycle began before that edge may still hit a cleared way, and its
+response leaves B4 up to four edges after the command's slot began. While a
+sweep is in progress, from the slot of the ``SWEEP`` of set 0 to the B3 edge
+of the ``SWEEP`` of set 255, a lookup whose IDs the sweep covers is handled
+as a miss.
 
 Walker
 ------
@@ -110,7 +130,7 @@ Walker
    * - ``wr_valid``, ``wr_ready``
      - in, out
      - 1, 1
-     - walk request handshake; ready while an engine is free
+     - walk request; ready while the walker is out of reset, since the back end keeps a credit for each engine
    * - ``wr_id``, ``wr_epn``, ``wr_pid``, ``wr_lpid``, ``wr_acc``, ``wr_priv``
      - in
      - 5, 40, 20, 12, 2, 1
@@ -118,7 +138,7 @@ Walker
    * - ``wd_valid``, ``wd_ready``
      - out, in
      - 1, 1
-     - walk result handshake
+     - walk result; the result's engine is free from this transfer on
    * - ``wd_id``, ``wd_status``, ``wd_entry``
      - out
      - 5, 2, 128
@@ -126,7 +146,7 @@ Walker
    * - ``wi_valid``, ``wi_ready``
      - in, out
      - 1, 1
-     - invalidation handshake
+     - invalidation; ready while the walker is out of reset and holds no invalidation
    * - ``wi_kind``, ``wi_size``, ``wi_epn``, ``wi_pid``, ``wi_lpid``
      - in
      - 2, 2, 40, 20, 12
@@ -148,10 +168,21 @@ Walker
      - 1
      - one-cycle pulse for each compare-and-swap sent
 
-On ``wi_valid`` the walker marks each walk in flight that the invalidation
-can affect, including a finished walk whose result has not been taken.
-A marked walk drops what it has read and restarts at the process-table
-lookup. Process, partition and all-invalidations clear the matching
-process-table cache entries before any marked walk restarts. Until the walk
-cache has finished the invalidation, a walk-cache hit that the invalidation
-covers is treated as a miss.
+The back end keeps ``WALK_ENGINES`` engine credits. It takes one for each
+walk request and returns it when it captures the walk's result, so a request
+always finds a free engine.
+
+The walker takes an invalidation on the edge after it captures ``wi_valid``.
+On that edge it marks each walk in flight whose partition ID matches, and
+for process and address invalidations whose process ID matches too. A
+finished walk whose result has not been sent counts as in flight, and a
+result sent on that edge or before does not. On the same edge process,
+partition and all-invalidations clear the matching process-table cache
+entries. A marked walk installs nothing that it has read. If it has a read
+outstanding, it waits for the response and drops it, and then restarts at
+the process-table lookup. Until the walk cache has finished the
+invalidation, a walk-cache hit that the invalidation covers is treated as a
+miss, and an address invalidation removes every walk-cache entry whose range
+overlaps the page's. The back end counts every result that it captures up to
+the third edge after the one that sent ``wi_valid`` as sent before the
+invalidation.

@@ -1,0 +1,147 @@
+Design review
+=============
+
+Each row is a failing case shown against the specification, by two reviews against
+the requirements and by the two Murphi models of :doc:`spec` (section
+Protocol models), with what the design does about it and the test or run that
+covers it. Testbench runs are named as in :doc:`spec`, section Verification.
+
+Architecture review
+-------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - One port hits every cycle while a walk with four joined misses ends in an idle bank. Five results reach the four-entry return queue and one is lost.
+     - serious
+     - Four return credits for each port, and no lookup of the port enters F2 in one cycle of four while its return queue is not empty.
+     - testbench run collisions
+   * - ``l2_rsp_ready`` followed ``l2_req_ready``, so an L2 whose request ready waits for its responses to be taken stops both sides.
+     - serious
+     - ``l2_rsp_ready`` is high whenever the walker is out of reset, and an engine keeps its next request while the request flop is busy.
+     - testbench run l2
+   * - After a core reset a new walk reuses an identifier and takes a response to a read from before the reset.
+     - serious
+     - The L2 side abandons the block's requests while ``rst_n`` is asserted, responses with no walk outstanding are dropped, and an invalidation cut by the reset gets no ``inv_done``.
+     - testbench runs resets and l2
+   * - The AXI4-Lite port accepted transfers while the register file was in reset.
+     - serious
+     - The readies stay low while the core is in reset, and only a transfer accepted before it began gets SLVERR.
+     - testbench runs resets and registers
+   * - A stream of address invalidations from another partition restarted every walk, for about 20,000 cycles.
+     - serious
+     - A walk is marked only when its partition ID matches, and for process and address invalidations its process ID too.
+     - testbench run invalidations
+   * - A load joined a store's walk on a copy-on-write page and got a permission fault, and a store that joined a load's walk got C clear.
+     - serious
+     - A miss joins only when page, process ID, partition ID, access type and privilege all match.
+     - testbench run collisions
+   * - With eight walks queued, a 16-entry miss queue left credits for 1.33 lookups a cycle even when every lookup hit.
+     - serious
+     - A 24-entry queue with six entries reserved for each port.
+     - testbench run workload (``lookups_per_kcycle`` at least 2,000)
+   * - One walk-cache probe read one set for every level, so a 16 MB region competed for four ways.
+     - minor
+     - Two macros read at different addresses, each 64 sets of two ways, with installs as a read before the write.
+     - testbench run lookups (a second walk in a warmed region reads only its leaf)
+   * - With a 250 ps cap on the top's registers and 400 to 450 ps in the banks, flat skew was 130 to 200 ps while both levels met their own budgets.
+     - serious
+     - One arrival window for every register of both levels and both clocks, 450 ps plus or minus 50, with partition pins at most 170 ps and trees of 280 ps plus or minus 20.
+     - the project's flat clock script at SS and FF after routing
+   * - A command bus for each west bank and two miss buses put about 462 signals into the east half of the central channel.
+     - serious
+     - One command bus for all four banks with a valid for each, 64 bits of data and fills in two beats, about 265 signals.
+     - top global-route congestion report and the channel count in the run record
+   * - 20% area growth was below the 21 to 40% seen for scan, clock tree, hold and repair, so a bank would reach 57% utilization.
+     - minor
+     - 35% growth, giving a bank of 160 by 99 um and a die of about 430 by 214 um.
+     - the project's utilization script on each partition's final layout
+   * - Address invalidations did not reach the walk cache.
+     - serious
+     - An address invalidation removes walk-cache entries for the page as well.
+     - testbench run invalidations (a remapped leaf table, then a walk that must read the new upper-level entry)
+   * - The walker's next-level step was estimated at 1,000 to 1,060 ps at SS with the engine select in its cycle.
+     - risk
+     - The engine context is selected by ``l2_rsp_id`` on the edge that captures the response, and the step may use LVT and SLVT cells within the 32% share.
+     - placed timing of the walker at SS in the first trial netlist
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - No invalidation cleared the process-table cache, so a changed root stayed in use.
+     - serious
+     - Process, partition and all-invalidations clear the matching entries, and a change of ``PTCR`` clears them all.
+     - testbench runs invalidations and registers, protocol model
+   * - A walk that started during an invalidation used a walk-cache entry about to be removed and filled a set that the sweep had passed.
+     - serious
+     - A walk-cache hit that the invalidation covers is a miss until the walk cache has finished.
+     - testbench run invalidations, protocol model
+   * - A stream of address invalidations restarted one walk forever.
+     - serious
+     - ``inv_ready`` stays low while a walk restarted by an invalidation has not completed, so a walk restarts at most once.
+     - testbench run invalidations, protocol model
+   * - An address invalidation of a large page left walk-cache entries for smaller regions inside it.
+     - serious
+     - Every walk-cache entry whose range overlaps the page is removed.
+     - testbench run invalidations (2 MB and 1 GB invalidations over cached entries of smaller regions)
+   * - Misses between a bank and the queue were counted neither as lookups nor as entries, so the queue could overflow.
+     - serious
+     - The front end keeps entry credits, taken at F2 and returned by a hit at F3 or by a miss when its entry frees.
+     - testbench runs collisions and workload
+
+Protocol models
+---------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 34 24
+
+   * - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - A miss joins a walk whose result the back end took before the invalidation. Its respond goes behind the invalidation and returns the old translation after ``inv_done``.
+     - serious
+     - A walk is open for joining only until its result is taken.
+     - protocol model, testbench run invalidations
+   * - A walk finished from old entries is taken after the invalidation was accepted, and its fill lands behind the invalidation.
+     - serious
+     - A finished walk whose result has not been sent counts as in flight and is marked.
+     - protocol model, testbench run invalidations
+   * - A walk marked while a read is outstanding restarts at once, sends a read under the same identifier and takes the old response as its answer.
+     - serious
+     - A marked walk waits for its outstanding response and drops it before it restarts.
+     - protocol model, testbench run invalidations with long L2 latency
+   * - A walk that restarts after a process invalidation hits the old process-table cache entry when the entry is cleared later than the marking.
+     - serious
+     - Matching process-table cache entries are cleared on the edge that marks the walks.
+     - protocol model, testbench run invalidations
+   * - A walk result sent before the invalidation waits in a return queue behind hits and leaves after ``inv_done``.
+     - serious
+     - ``inv_done`` waits for the results that were in the return queues when the banks finished.
+     - protocol model, testbench run invalidations with one port hitting every cycle
+   * - A lookup reads the valid bits in B1 just after an ``INV_SET`` slot, hits the old entry and reaches F3 five edges after the slot, after an ``inv_done`` counted two cycles from the credit.
+     - serious
+     - The sequencer counts a bank finished three cycles after its last invalidation credit.
+     - bank model, testbench run invalidations (a lookup of the page in each cycle around the invalidation)
+   * - ``FILL1`` takes a slot before its ``FILL0`` has chosen the way.
+     - serious
+     - ``FILL1`` waits for the cycle that starts at its ``FILL0``'s B3 edge.
+     - bank model, testbench run collisions
+   * - With the sweep rule switched off, no stale response follows ``inv_done``.
+     - none
+     - The rule is kept to shorten the window in which a sweep serves covered entries, not for the guarantee.
+     - bank model
