@@ -1,0 +1,77 @@
+FLOW_HOME ?= /opt/orfs/flow
+BUILD ?= build
+NUM_CORES ?= 4
+export TMPDIR ?= /tmp
+
+BLOCKS = bank walker
+block_dir = $(BUILD)/flow/mmu_$(1)
+
+# the platform sets its own list, so the flow's list goes on make's command line
+DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+	DESIGN_CONFIG=$(CURDIR)/flow/mmu_$(1)/config.mk \
+	WORK_HOME=$(CURDIR)/$(call block_dir,$(1)) \
+	RESULTS_DIR=$(CURDIR)/$(call block_dir,$(1))/results \
+	LOG_DIR=$(CURDIR)/$(call block_dir,$(1))/logs \
+	REPORTS_DIR=$(CURDIR)/$(call block_dir,$(1))/reports \
+	OBJECTS_DIR=$(CURDIR)/$(call block_dir,$(1))/objects \
+	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS)
+
+.PHONY: all lint ci $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-place $(b)-cts $(b)-report $(b)-image $(b)-check $(b)-ci $(b)-early)
+
+all: bank-place walker-place
+
+# stages: make bank-synth bank-floorplan bank-place bank-cts, and the same for the walker
+$(foreach b,$(BLOCKS),$(eval $(b)-synth: ; +$$(call orfs,$(b)) synth))
+$(foreach b,$(BLOCKS),$(eval $(b)-floorplan: ; +$$(call orfs,$(b)) floorplan))
+$(foreach b,$(BLOCKS),$(eval $(b)-place: ; +$$(call orfs,$(b)) place))
+$(foreach b,$(BLOCKS),$(eval $(b)-cts: ; +$$(call orfs,$(b)) cts))
+
+# one step again, from its saved input: make bank-do-3_3_place_gp
+bank-do-%:
+	+$(call orfs,bank) do-$*
+walker-do-%:
+	+$(call orfs,walker) do-$*
+
+# any other target of the flow: make bank-orfs-gui_place
+bank-orfs-%:
+	+$(call orfs,bank) $*
+walker-orfs-%:
+	+$(call orfs,walker) $*
+
+# timing and size of a saved stage: make bank-report STAGE=3_place
+STAGE ?= 3_place
+$(foreach b,$(BLOCKS),$(eval $(b)-report: ; +$$(call orfs,$(b)) run RUN_SCRIPT=$(CURDIR)/flow/common/report.tcl RUN_LOG_NAME_STEM=report_$$(STAGE) STAGE=$$(STAGE)))
+
+# layout pictures under runs/: make bank-image STAGE=3_place
+IMAGE_NAME ?= $(STAGE)
+XDG_DIR = $(CURDIR)/$(BUILD)/flow/xdg
+$(foreach b,$(BLOCKS),$(eval $(b)-image: ; mkdir -p -m 700 $(XDG_DIR) && cd $(CURDIR) && STAGE=$$(STAGE) RESULTS_DIR=$(call block_dir,$(b))/results IMAGE=runs/mmu_$(b)_$$(IMAGE_NAME).png HEATMAP="$$(HEATMAP)" QT_QPA_PLATFORM=offscreen XDG_RUNTIME_DIR=$(XDG_DIR) openroad -no_init -exit flow/common/image.tcl))
+
+# the placed design and the flow settings against the plan: make bank-check STAGE=3_place
+$(foreach b,$(BLOCKS),$(eval $(b)-check: ; +$$(call orfs,$(b)) run RUN_SCRIPT=$(CURDIR)/flow/common/check_plan.tcl RUN_LOG_NAME_STEM=check_plan_$$(STAGE) STAGE=$$(STAGE)))
+
+# ci: the flow through global placement, then every mode's constraints must
+# match and constrain every endpoint, the macros must be legal, every supply
+# connected, and the design must keep to its plan
+CI_STAGE = 3_3_place_gp
+SDC_MODES = func shift merged
+$(foreach b,$(BLOCKS),$(eval $(b)-ci: ; +$$(call orfs,$(b)) $(CI_STAGE) && \
+	$$(foreach mode,$(SDC_MODES),$$(call orfs,$(b)) run RUN_SCRIPT=$(CURDIR)/flow/common/check_ci.tcl RUN_LOG_NAME_STEM=check_ci_$$(mode) STAGE=$(CI_STAGE) SDC_MODE=$$(mode) && ) \
+	$$(call orfs,$(b)) run RUN_SCRIPT=$(CURDIR)/flow/common/check_plan.tcl RUN_LOG_NAME_STEM=check_plan_$(CI_STAGE) STAGE=$(CI_STAGE)))
+
+# signoff's early checks on the placed database
+EARLY_STAGE ?= 3_place
+$(foreach b,$(BLOCKS),$(eval $(b)-early: ; signoff run signoff/mmu_$(b).toml --early $(call block_dir,$(b))/results/$$(EARLY_STAGE).odb))
+
+ci:
+	+$(MAKE) bank-ci walker-ci
+	+$(MAKE) bank-early walker-early EARLY_STAGE=$(CI_STAGE)
+
+# lint of each partition's rtl, in the order of its design file, with the macro models
+MACRO_MODEL_bank = $(FLOW_HOME)/platforms/asap7/verilog/fakeram_256x128.v
+MACRO_MODEL_walker = tb/models/fakeram7_64x256.sv
+design_files = $(shell python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/mmu_$(1).json)
+lint:
+	$(foreach b,$(BLOCKS),verilator --lint-only -Wno-SPECIFYIGN --top-module mmu_$(b) $(call design_files,$(b)) $(MACRO_MODEL_$(b)) &&) true

@@ -1,0 +1,62 @@
+# modes: func, shift, and merged for implementation (func period with the
+# test pins left free, so that shift paths are repaired for hold as well)
+set mode merged
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(SDC_MODE)]} {
+  set mode $::env(SDC_MODE)
+}
+set period [dict get {func 1111 merged 1111 shift 10000} $mode]
+
+# clk
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup 35 [get_clocks clk]
+set_clock_uncertainty -hold 8 [get_clocks clk]
+
+# test pins
+if {$mode eq "func"} {
+  # functional mode: scan muxes select the functional data
+  set_case_analysis 0 [get_ports test_mode]
+  set_case_analysis 0 [get_ports scan_en]
+} elseif {$mode eq "shift"} {
+  # shift mode: scan muxes select the chain
+  set_case_analysis 1 [get_ports test_mode]
+  set_case_analysis 1 [get_ports scan_en]
+} else {
+  # merged mode: the test pins are static in functional mode and timed at
+  # the shift period in shift mode, so only their hold checks are kept here
+  set_false_path -setup -from [get_ports {test_mode scan_en}]
+}
+
+# on-chip variation
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+
+# the SRAM model has a typical view only, so its delays carry 10% each way
+set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram7_64x256]
+set_timing_derate -late 1.10 -cell_delay [get_lib_cells */fakeram7_64x256]
+
+# boundary drivers and loads
+set inputs [all_inputs -no_clocks]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# boundary budgets: 65% of the period outside the walker on every port but
+# the L2 port, which carries the top's own budget of 610 ps plus about 40 ps
+# of top wire from the walker's edge to the top's L2 pins
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival clk]
+set budget [expr {0.65 * $period}]
+set l2_budget [expr {$mode eq "shift" ? $budget : 650}]
+set l2_inputs [get_ports l2_* -filter "direction == input"]
+set l2_outputs [get_ports l2_* -filter "direction == output"]
+set other_inputs [delete_from_list $inputs $l2_inputs]
+set other_outputs [delete_from_list [all_outputs] $l2_outputs]
+set_input_delay {*}$outside -max $budget $other_inputs
+set_input_delay {*}$outside -max $l2_budget $l2_inputs
+set_input_delay {*}$outside -min 0 $inputs
+set_output_delay {*}$outside -max $budget $other_outputs
+set_output_delay {*}$outside -max $l2_budget $l2_outputs
+set_output_delay {*}$outside -min 0 [all_outputs]

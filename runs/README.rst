@@ -1,0 +1,108 @@
+Runs
+====
+
+Each row is one run of a level's flow. Slack is at SS with placement parasitics unless the stage
+says otherwise. Figures of the top that rest on provisional partition views are estimates.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Level
+     - Stage reached
+     - WNS (ps)
+     - TNS (ps)
+     - Hold (ps)
+     - Overflow
+     - DRC
+     - Cell area (um2)
+     - Record
+   * - mmu_r1
+     - top
+     - placement
+     - -1353
+     - -643599
+     - not judged
+     - not run
+     - not run
+     - 5730
+     - `mmu_r1`_
+   * - mmu_r2
+     - top
+     - global placement (GPL-0301)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `mmu_r2`_
+   * - mmu_r3
+     - top
+     - placement
+     - +6
+     - 0
+     - not judged
+     - 0
+     - not run
+     - 4365
+     - `mmu_r3`_
+   * - bank_r1
+     - bank
+     - placement
+     - +39
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 2291
+     - `bank_r1`_
+   * - bank_r2
+     - bank
+     - placement
+     - +39
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 2291
+     - `bank_r2`_
+   * - bank_r3
+     - bank
+     - clock tree (trial)
+     - +8
+     - 0
+     - -9 (FF)
+     - not run
+     - not run
+     - 2459
+     - `bank_r3`_
+   * - walker_r1
+     - walker
+     - placement
+     - -183
+     - -7261
+     - not judged
+     - not run
+     - not run
+     - 3929
+     - `walker_r1`_
+   * - walker_r2
+     - walker
+     - placement
+     - -183
+     - -7261
+     - not judged
+     - not run
+     - not run
+     - 3929
+     - `walker_r2`_
+
+.. _mmu_r1: mmu_r1.rst
+.. _mmu_r2: mmu_r2.rst
+.. _mmu_r3: mmu_r3.rst
+.. _bank_r1: bank_r1.rst
+.. _bank_r2: bank_r2.rst
+.. _walker_r1: walker_r1.rst
+.. _walker_r2: walker_r2.rst
+.. _bank_r3: bank_r3.rst
