@@ -196,8 +196,10 @@ Lookup response
 
 For every status but translated, bits 63:6 are zero. Every accepted request
 gets exactly one response, unless a core reset takes effect first (see
-`Resets`_). A hit is seen at ``lk*_rsp_valid`` in the sixth
-cycle after the cycle of its request handshake, and hits of one port return
+`Resets`_). The port output flop of a hit loads on
+the sixth rising edge after the handshake edge, so with the cycle in which
+valid and ready are both high counted as cycle 0, ``lk*_rsp_valid`` is high
+in cycle 7 when the request did not wait in the port's input buffer. Hits of one port return
 in the order of their requests. A request that misses returns later, out of
 order, and is matched by its tag. The block does not require tags to be
 unique.

@@ -182,8 +182,10 @@ below are counted from the edge of the handshake.
      - top
      - response merge of the port, port output flop
 
-A hit is therefore seen at ``lk*_rsp_valid`` in the sixth cycle after its
-handshake, two cycles inside the 8-cycle bound. Every bank has the same
+The port output flop of a hit therefore loads six edges after the
+handshake edge. Counted from the cycle in which valid and ready are both
+high as cycle 0, the response is seen in cycle 7, one cycle inside the
+8-cycle bound. Every bank has the same
 latency, so hits of one port never meet at F3. Effective-address bits 13:12
 select the bank and bits 21:14 the set. A page larger than 4 KB is cached as
 the 4 KB piece that was looked up, with its true page size, so one index
