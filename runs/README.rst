@@ -47,6 +47,16 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - not run
      - 4365
      - `mmu_r3`_
+   * - mmu_r4
+     - top
+     - placement
+     - +89
+     - 0
+     - not judged
+     - 0
+     - not run
+     - 4365
+     - `mmu_r4`_
    * - bank_r1
      - bank
      - placement
@@ -101,6 +111,7 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _mmu_r1: mmu_r1.rst
 .. _mmu_r2: mmu_r2.rst
 .. _mmu_r3: mmu_r3.rst
+.. _mmu_r4: mmu_r4.rst
 .. _bank_r1: bank_r1.rst
 .. _bank_r2: bank_r2.rst
 .. _walker_r1: walker_r1.rst

@@ -1,0 +1,53 @@
+export PLATFORM = asap7
+export DESIGN_NAME = mmu
+export DESIGN_NICKNAME = mmu
+
+# The top's own rtl from the design file. The partitions enter synthesis as their Liberty views
+# alone, since their rtl would need the SRAM views and adds nothing to the top.
+MMU_VERILOG_FILES ?= $(filter-out rtl/mmu_bank% rtl/mmu_walker% rtl/mmu_sram%,\
+  $(shell python3 -c "import json; print(' '.join(json.load(open('designs/mmu.json'))['files']))"))
+export VERILOG_FILES = $(MMU_VERILOG_FILES)
+export SDC_FILE = constraints/mmu.sdc
+export MMU_SDC = constraints/mmu.sdc
+export SDC_MODE = merged
+export ABC_CLOCK_PERIOD_IN_PS = 1111
+
+# partition abstracts
+export ADDITIONAL_LEFS = $(MMU_BANK_LEF) $(MMU_WALKER_LEF)
+export ADDITIONAL_LIBS = $(MMU_BANK_LIB_SLOW) $(MMU_WALKER_LIB_SLOW)
+
+# corners
+export CORNER = WC
+export CORNERS = slow fast
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MMU_BANK_LIB_SLOW) $(MMU_WALKER_LIB_SLOW)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MMU_BANK_LIB_FAST) $(MMU_WALKER_LIB_FAST)
+export ASAP7_USE_VT = LVT RVT SLVT
+
+# synthesis
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_BLACKBOXES = mmu_bank mmu_walker
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS = -noabc
+# module names are kept, so that the floorplan can fence each region's cells
+export SYNTH_HIERARCHICAL = 1
+export SYNTH_MINIMUM_KEEP_SIZE = 0
+export ABC_AREA = 0
+
+# floorplan
+export PRE_FLOORPLAN_TCL = flow/mmu/die.tcl
+export POST_FLOORPLAN_TCL = flow/mmu/floorplan.tcl
+export MACRO_ROWS_HALO_X = 1.08
+export MACRO_ROWS_HALO_Y = 1.08
+export PDN_TCL = flow/mmu/pdn.tcl
+export LAYER_PARASITICS_FILE = flow/mmu/setup.tcl
+
+# placement
+export PLACE_DENSITY = 0.45
+export MIN_ROUTING_LAYER = M2
+export MAX_ROUTING_LAYER = M7
+
+# clock tree
+export SKIP_CTS_REPAIR_TIMING = 1
+export PRE_CTS_TCL = flow/mmu/clock.tcl
+export POST_CTS_TCL = flow/mmu/cts.tcl
+export HOLD_SLACK_MARGIN = 20

@@ -1,0 +1,92 @@
+# Clock plan: the partitions' clock pins at most 170 ps after the clk port at SS, and every register
+# of the top, on clk and axi_clk, at 450 ps, where the partitions' registers arrive after their own
+# 280 ps trees.
+set delay_cells {BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+unset_clock_latency [all_clocks]
+unset_clock_latency [get_pins {u_bank*/clk u_walker/clk}]
+set_propagated_clock [all_clocks]
+
+# registers of clk
+delay_clock_root 450 $delay_cells
+
+# registers of axi_clk, delayed at their root in the same way
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+lassign [[$block findBTerm axi_clk] getFirstPinLocation] - port_x port_y
+estimate_parasitics -placement
+set mean [mean_clock_arrival axi_clk slow]
+set count 0
+while {$mean < 450} {
+  insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets axi_clk] \
+    -location [list [expr {$port_x / $dbu + 1.0 * $count}] [expr {$port_y / $dbu - 3.0}]] \
+    -buffer_name axi_clk_delay_$count -net_name axi_clk_delay_net
+  incr count
+  estimate_parasitics -placement
+  set mean [mean_clock_arrival axi_clk slow]
+}
+utl::info FLW 920 [format "Added %d axi_clk root buffers, mean register arrival %.1f ps at the slow corner." $count $mean]
+
+# Partitions: a branch of their own from the clk port, ahead of the root delay. It runs down the
+# vertical channel to the crossing of the channels, then along the central channel to a buffer
+# between each pair of facing bank clock pins, and on to the walker's pin.
+proc clock_buffer {name cell x y input} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] $name]
+  set net [odb::dbNet_create $block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm A] connect $input
+  [$inst findITerm Y] connect $net
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus PLACED
+  return $net
+}
+proc pin_xy {inst} {
+  lassign [[[[ord::get_db_block] findInst $inst] findITerm clk] getAvgXY] - x y
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  return [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+}
+foreach inst {u_bank0 u_bank1 u_bank2 u_bank3 u_walker} {
+  dict set pins $inst [pin_xy $inst]
+}
+set west_x [expr {([lindex [dict get $pins u_bank0] 0] + [lindex [dict get $pins u_bank2] 0]) / 2.0}]
+set east_x [expr {([lindex [dict get $pins u_bank1] 0] + [lindex [dict get $pins u_bank3] 0]) / 2.0}]
+set centre_y [expr {([lindex [dict get $pins u_bank0] 1] + [lindex [dict get $pins u_bank2] 1]) / 2.0}]
+lassign [[$block findBTerm clk] getFirstPinLocation] - port_x port_y
+set port_x [expr {$port_x / $dbu}]
+set port_y [expr {$port_y / $dbu}]
+lassign [dict get $pins u_walker] walker_x walker_y
+
+set trunk [clock_buffer clkbuf_partitions BUFx12f_ASAP7_75t_L $port_x [expr {$port_y - 4.0}] [$block findNet clk]]
+set centre [clock_buffer clkbuf_partitions_centre BUFx12f_ASAP7_75t_L $port_x $centre_y $trunk]
+set west [clock_buffer clkbuf_partitions_west BUFx8_ASAP7_75t_L $west_x $centre_y $centre]
+set east [clock_buffer clkbuf_partitions_east BUFx8_ASAP7_75t_L $east_x $centre_y $centre]
+set walker [clock_buffer clkbuf_partitions_walker BUFx8_ASAP7_75t_L [expr {$walker_x - 4.0}] $walker_y $east]
+foreach inst {u_bank0 u_bank2} {
+  [[$block findInst $inst] findITerm clk] connect $west
+}
+foreach inst {u_bank1 u_bank3} {
+  [[$block findInst $inst] findITerm clk] connect $east
+}
+[[$block findInst u_walker] findITerm clk] connect $walker
+estimate_parasitics -placement
+sta::worst_slack_cmd max
+foreach inst {u_bank0 u_bank1 u_bank2 u_bank3 u_walker} {
+  set arrival 0.0
+  set paths [[lindex [[get_pins $inst/clk] vertices] 0] path_iterator rise max]
+  while {[$paths has_next]} {
+    set arrival [expr {max($arrival, [sta::time_sta_ui [[$paths next] arrival]])}]
+  }
+  $paths finish
+  utl::info FLW 921 [format "%s clock pin at %.1f ps at the slow corner." $inst $arrival]
+}
+
+# Port budgets count from the mean register arrival, which exists only once the tree is built, so
+# the constraints are read again before timing repair.
+set ::clock_tree_built 1
+read_sdc $::env(MMU_SDC)
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+global_connect

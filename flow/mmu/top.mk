@@ -1,0 +1,71 @@
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 4
+
+MMU_WORK := build/flow/mmu
+MMU_RESULTS := $(MMU_WORK)/results
+
+# partition abstracts, from the partitions' own flows
+MMU_BANK_VIEWS ?= build/flow/mmu_bank/results
+MMU_WALKER_VIEWS ?= build/flow/mmu_walker/results
+MMU_VIEW_VARS = \
+  MMU_BANK_LEF=$(MMU_BANK_VIEWS)/mmu_bank.lef \
+  MMU_BANK_LIB_SLOW=$(MMU_BANK_VIEWS)/mmu_bank_slow.lib \
+  MMU_BANK_LIB_FAST=$(MMU_BANK_VIEWS)/mmu_bank_fast.lib \
+  MMU_WALKER_LEF=$(MMU_WALKER_VIEWS)/mmu_walker.lef \
+  MMU_WALKER_LIB_SLOW=$(MMU_WALKER_VIEWS)/mmu_walker_slow.lib \
+  MMU_WALKER_LIB_FAST=$(MMU_WALKER_VIEWS)/mmu_walker_fast.lib
+
+# DFFHQx4 has no scan twin, so it is kept out beside the platform's own list
+MMU_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+MMU_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+  DESIGN_CONFIG=flow/mmu/config.mk WORK_HOME=$(MMU_WORK) RESULTS_DIR=$(MMU_RESULTS) \
+  LOG_DIR=$(MMU_WORK)/logs REPORTS_DIR=$(MMU_WORK)/reports OBJECTS_DIR=$(MMU_WORK)/objects NUM_CORES=$(NUM_CORES) \
+  DONT_USE_CELLS='$(MMU_DONT_USE)' $(MMU_VIEW_VARS)
+
+.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early top-picture top-clean
+
+top-synth:
+	$(MMU_ORFS) synth
+
+# The flow does not see its hook scripts as inputs, so a newer script drops the stages it affects.
+MMU_FLOORPLAN_TCL = flow/mmu/plan.tcl flow/mmu/die.tcl flow/mmu/floorplan.tcl flow/mmu/pdn.tcl flow/mmu/setup.tcl
+$(MMU_RESULTS)/floorplan.scripts: $(MMU_FLOORPLAN_TCL)
+	mkdir -p $(MMU_RESULTS)
+	rm -f $(MMU_RESULTS)/2_* $(MMU_RESULTS)/3_* $(MMU_RESULTS)/4_* $(MMU_RESULTS)/5_* $(MMU_RESULTS)/6_*
+	touch $@
+$(MMU_RESULTS)/cts.scripts: flow/mmu/clock.tcl flow/mmu/cts.tcl
+	mkdir -p $(MMU_RESULTS)
+	rm -f $(MMU_RESULTS)/4_* $(MMU_RESULTS)/5_* $(MMU_RESULTS)/6_*
+	touch $@
+
+top-floorplan: top-synth $(MMU_RESULTS)/floorplan.scripts
+	$(MMU_ORFS) floorplan
+
+top-place: top-floorplan
+	$(MMU_ORFS) place
+
+top-cts: top-place $(MMU_RESULTS)/cts.scripts
+	$(MMU_ORFS) cts
+
+top-route: top-cts
+	$(MMU_ORFS) route
+
+top-final: top-route
+	$(MMU_ORFS) finish
+
+# early sign-off of the top on its placed database, else on its synthesized netlist
+top-early:
+	@if [ -f $(MMU_RESULTS)/3_place.odb ]; then \
+	  signoff run signoff/mmu.toml --early $(MMU_RESULTS)/3_place.odb; \
+	else \
+	  signoff run signoff/mmu.toml --early $(MMU_RESULTS)/1_2_yosys.v; \
+	fi
+
+# picture of the placed top
+top-picture:
+	MMU_PICTURE_ODB=$(MMU_RESULTS)/3_place.odb MMU_PICTURE_PNG=runs/mmu_3_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui flow/mmu/picture.tcl
+
+top-clean:
+	rm -rf $(MMU_WORK)/results $(MMU_WORK)/logs $(MMU_WORK)/reports $(MMU_WORK)/objects
