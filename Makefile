@@ -18,7 +18,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(CURDIR)/$(call block_dir,$(1))/objects \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS)
 
-.PHONY: all lint ci $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-place $(b)-cts $(b)-report $(b)-image $(b)-check $(b)-ci $(b)-early)
+.PHONY: all lint ci $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-place $(b)-cts $(b)-report $(b)-image $(b)-check $(b)-ci $(b)-early $(b)-route $(b)-final $(b)-views $(b)-signoff)
 
 all: bank-place walker-place
 
@@ -65,6 +65,20 @@ $(foreach b,$(BLOCKS),$(eval $(b)-ci: ; +$$(call orfs,$(b)) $(CI_STAGE) && \
 EARLY_STAGE ?= 3_place
 $(foreach b,$(BLOCKS),$(eval $(b)-early: ; signoff run signoff/mmu_$(b).toml --early $(call block_dir,$(b))/results/$$(EARLY_STAGE).odb))
 
+# back end: make bank-route bank-final, then the views for the level above
+# and sign-off; VIEW_STAGE names the finished database
+$(foreach b,$(BLOCKS),$(eval $(b)-route: ; +$$(call orfs,$(b)) route))
+$(foreach b,$(BLOCKS),$(eval $(b)-final: ; +$$(call orfs,$(b)) finish))
+
+VIEW_STAGE ?= 6_final
+VIEW_CORNERS = slow typical fast
+views_dir = $(call block_dir,$(1))/views
+$(foreach b,$(BLOCKS),$(eval $(b)-views: ; +$$(foreach corner,$(VIEW_CORNERS),$$(call orfs,$(b)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$(corner) VIEW_CORNER=$$(corner) VIEW_STAGE=$$(VIEW_STAGE) VIEWS_DIR=$(CURDIR)/$(call views_dir,$(b)) && ) \
+	cp $(call block_dir,$(b))/results/$$(VIEW_STAGE).gds $(call views_dir,$(b))/mmu_$(b).gds && cp constraints/mmu_$(b).sdc $(call views_dir,$(b))/mmu_$(b).sdc))
+
+# sign-off of a finished block: make bank-signoff SIGNOFF_ARGS="--only timing"
+$(foreach b,$(BLOCKS),$(eval $(b)-signoff: ; signoff run signoff/mmu_$(b).toml --out $(BUILD)/signoff/mmu_$(b) $$(SIGNOFF_ARGS)))
+
 ci:
 	+$(MAKE) bank-ci walker-ci
 	+$(MAKE) bank-early walker-early EARLY_STAGE=$(CI_STAGE)
@@ -75,3 +89,8 @@ MACRO_MODEL_walker = tb/models/fakeram7_64x256.sv
 design_files = $(shell python3 -c "import json,sys; print(' '.join(json.load(open(sys.argv[1]))['files']))" designs/mmu_$(1).json)
 lint:
 	$(foreach b,$(BLOCKS),verilator --lint-only -Wno-SPECIFYIGN --top-module mmu_$(b) $(call design_files,$(b)) $(MACRO_MODEL_$(b)) &&) true
+
+include mk/model.mk
+include mk/checks.mk
+include mk/ci.mk
+include flow/mmu/top.mk

@@ -135,12 +135,23 @@ module mmu_axi_slave (
     if (start) begin
       req_addr <= start_write ? aw_addr : ar_addr;
     end
-    if (write_done || write_fail) begin
-      s_axi_bresp <= (write_done && !abort && !ack_error) ? RESP_OKAY : RESP_SLVERR;
-    end
     if (read_done || read_fail) begin
-      s_axi_rresp <= (read_done && !abort && !ack_error) ? RESP_OKAY : RESP_SLVERR;
       s_axi_rdata <= (read_done && !abort) ? ack_rdata : 32'd0;
+    end
+  end
+
+  // response codes
+  always_ff @(posedge axi_clk) begin
+    if (!rst_n) begin
+      s_axi_bresp <= RESP_OKAY;
+      s_axi_rresp <= RESP_OKAY;
+    end else begin
+      if (write_done || write_fail) begin
+        s_axi_bresp <= (write_done && !abort && !ack_error) ? RESP_OKAY : RESP_SLVERR;
+      end
+      if (read_done || read_fail) begin
+        s_axi_rresp <= (read_done && !abort && !ack_error) ? RESP_OKAY : RESP_SLVERR;
+      end
     end
   end
 
