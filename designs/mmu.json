@@ -1,24 +1,101 @@
 {
   "top": "mmu",
-  "files": ["rtl/mmu_pkg.sv", "rtl/mmu_reset_sync.sv", "rtl/mmu_sram_256x128.sv",
-            "rtl/mmu_sram_64x256.sv", "rtl/mmu_bank_cmdq.sv", "rtl/mmu_bank_state.sv",
-            "rtl/mmu_bank_way.sv", "rtl/mmu_bank.sv", "rtl/mmu_walker_arbiter.sv",
-            "rtl/mmu_walker_cache.sv", "rtl/mmu_walker_cache_row.sv", "rtl/mmu_walker_engine.sv",
-            "rtl/mmu_walker_start.sv", "rtl/mmu_walker_step.sv", "rtl/mmu_walker.sv",
-            "rtl/mmu_axi_slave.sv", "rtl/mmu_back.sv", "rtl/mmu_front.sv", "rtl/mmu_front_in.sv",
-            "rtl/mmu_front_out.sv", "rtl/mmu_inv_seq.sv", "rtl/mmu_miss_queue.sv",
-            "rtl/mmu_regs.sv", "rtl/mmu.sv"],
+  "files": [
+    "rtl/mmu_pkg.sv",
+    "rtl/mmu_reset_sync.sv",
+    "rtl/mmu_sram_256x128.sv",
+    "rtl/mmu_sram_64x256.sv",
+    "rtl/mmu_bank_cmdq.sv",
+    "rtl/mmu_bank_state.sv",
+    "rtl/mmu_bank_way.sv",
+    "rtl/mmu_bank.sv",
+    "rtl/mmu_walker_arbiter.sv",
+    "rtl/mmu_walker_cache.sv",
+    "rtl/mmu_walker_cache_row.sv",
+    "rtl/mmu_walker_engine.sv",
+    "rtl/mmu_walker_start.sv",
+    "rtl/mmu_walker_step.sv",
+    "rtl/mmu_walker.sv",
+    "rtl/mmu_axi_slave.sv",
+    "rtl/mmu_back.sv",
+    "rtl/mmu_front.sv",
+    "rtl/mmu_front_in.sv",
+    "rtl/mmu_front_out.sv",
+    "rtl/mmu_inv_seq.sv",
+    "rtl/mmu_miss_queue.sv",
+    "rtl/mmu_regs.sv",
+    "rtl/mmu.sv"
+  ],
   "inc": [],
-  "clocks": [{"port": "clk", "period_ns": 1.111, "target_ns": 1.111},
-             {"port": "axi_clk", "period_ns": 2.222, "target_ns": 2.222}],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
-  "more_resets": [{"port": "axi_rst_n", "active": "low", "sync": false}],
-  "bench": null,
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 1.111,
+      "target_ns": 1.111
+    },
+    {
+      "port": "axi_clk",
+      "period_ns": 2.222,
+      "target_ns": 2.222
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "axi_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "mmu_tb",
+    "files": [
+      "tb/mmu_tb_ref.sv",
+      "tb/mmu_tb_l2.sv",
+      "tb/mmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=resets +seed=2",
+      "+test=axi_sweep",
+      "+test=invalidate",
+      "+test=stress +seed=3",
+      "+test=ports"
+    ]
+  },
   "spec": "doc/spec.rst",
-  "model": null,
-  "macros": ["mmu_bank", "mmu_walker", "fakeram_256x128", "fakeram7_64x256"],
+  "model": "model/mmu_model.py",
+  "macros": [
+    "mmu_bank",
+    "mmu_walker",
+    "fakeram_256x128",
+    "fakeram7_64x256"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/mmu/config.mk", "sdc": ["constraints/mmu.sdc"]},
-  "goal": {"figure": "area", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/mmu/config.mk",
+    "sdc": [
+      "constraints/mmu.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "area",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

@@ -24,7 +24,46 @@
     "active": "low",
     "sync": true
   },
-  "bench": null,
+  "bench": {
+    "top": "mmu_tb",
+    "files": [
+      "rtl/mmu_reset_sync.sv",
+      "rtl/mmu_sram_256x128.sv",
+      "rtl/mmu_bank_cmdq.sv",
+      "rtl/mmu_bank_state.sv",
+      "rtl/mmu_bank_way.sv",
+      "rtl/mmu_bank.sv",
+      "rtl/mmu_axi_slave.sv",
+      "rtl/mmu_back.sv",
+      "rtl/mmu_front.sv",
+      "rtl/mmu_front_in.sv",
+      "rtl/mmu_front_out.sv",
+      "rtl/mmu_inv_seq.sv",
+      "rtl/mmu_miss_queue.sv",
+      "rtl/mmu_regs.sv",
+      "rtl/mmu.sv",
+      "tb/mmu_tb_ref.sv",
+      "tb/mmu_tb_l2.sv",
+      "tb/mmu_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.u_walker",
+    "plusargs": [
+      "+test=workload",
+      "+test=directed",
+      "+test=random +seed=1",
+      "+test=resets +seed=2",
+      "+test=axi_sweep",
+      "+test=invalidate",
+      "+test=stress +seed=3",
+      "+test=ports"
+    ]
+  },
   "spec": "doc/partitions.rst",
   "model": null,
   "macros": [

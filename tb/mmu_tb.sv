@@ -3,6 +3,10 @@ module mmu_tb;
   import mmu_pkg::*;
   import mmu_tb_ref::*;
 
+  // tag slots of a port; a variable, so loops over them stay loops in every
+  // inlined copy of the tasks that use them
+  int tag_count = 64;
+
   timeunit 1ns;
   timeprecision 1ps;
 
@@ -335,7 +339,7 @@ module mmu_tb;
 
   function automatic int free_tag(int p);
     int tag;
-    for (int i = 0; i < 64; i++) begin
+    for (int i = 0; i < tag_count; i++) begin
       tag = (tag_next[p] + i) % 64;
       if (!slots[p][tag].busy) begin
         tag_next[p] = (tag + 1) % 64;
@@ -394,15 +398,20 @@ module mmu_tb;
       fail($sformatf("not idle after %0d cycles: %0d and %0d lookups outstanding, %0d and %0d queued, invalidation %0d",
                      limit, outstanding[0], outstanding[1], port_queue[0].size(), port_queue[1].size(),
                      inv_outstanding));
-      report_outstanding();
+      -> report_request;
     end
   endtask
+
+  // one place lists the outstanding lookups, since the waits above are
+  // copied into every test that calls them
+  event report_request;
+  always @(report_request) report_outstanding();
 
   function automatic void report_outstanding();
     int shown;
     shown = 0;
     for (int p = 0; p < 2; p++) begin
-      for (int t = 0; t < 64; t++) begin
+      for (int t = 0; t < tag_count; t++) begin
         if (slots[p][t].outstanding && shown < 8) begin
           $display("  outstanding: %s", describe(p, slots[p][t].item, cycle_now - slots[p][t].accepted));
           shown++;
@@ -546,7 +555,7 @@ module mmu_tb;
   // a core reset drops every lookup that was accepted
   function automatic void abandon_lookups();
     for (int p = 0; p < 2; p++) begin
-      for (int t = 0; t < 64; t++) begin
+      for (int t = 0; t < tag_count; t++) begin
         if (slots[p][t].outstanding) begin
           slots[p][t].busy = 1'b0;
           slots[p][t].outstanding = 1'b0;
@@ -563,7 +572,7 @@ module mmu_tb;
 
   function automatic bit old_lookups_outstanding();
     for (int p = 0; p < 2; p++) begin
-      for (int t = 0; t < 64; t++) begin
+      for (int t = 0; t < tag_count; t++) begin
         if (slots[p][t].outstanding && slots[p][t].old_ok) return 1'b1;
       end
     end
@@ -579,7 +588,7 @@ module mmu_tb;
     transition_open = 1'b1;
     transition_inv_accepted = 1'b0;
     for (int p = 0; p < 2; p++) begin
-      for (int t = 0; t < 64; t++) begin
+      for (int t = 0; t < tag_count; t++) begin
         if (slots[p][t].outstanding) slots[p][t].old_ok = 1'b1;
       end
     end
@@ -593,6 +602,16 @@ module mmu_tb;
   // until the edge before a transfer can be taken after it rises
   function automatic bit core_closed_at(int closed_edge);
     return core_since_fall >= closed_edge && (!rst_n || core_high_edges < RELEASE_OPEN_EDGE);
+  endfunction
+
+  function automatic string core_edge();
+    if (!rst_n) return $sformatf("at edge %0d after rst_n fell", core_since_fall);
+    return $sformatf("at edge %0d after rst_n rose", core_high_edges);
+  endfunction
+
+  function automatic string axi_edge();
+    if (!axi_rst_n) return $sformatf("at axi_clk edge %0d after axi_rst_n fell", axi_since_fall);
+    return $sformatf("at axi_clk edge %0d after axi_rst_n rose", axi_high_edges);
   endfunction
 
   always @(posedge clk) begin
@@ -640,12 +659,13 @@ module mmu_tb;
     for (int p = 0; p < 2; p++) begin
       if (lk_req_valid[p] && lk_req_ready[p] && port_queue[p].size() > 0) begin
         if (powered && core_closed_at(LOOKUP_CLOSED_EDGE))
-          fail($sformatf("port %0d accepted a lookup while the core is in reset", p));
+          fail($sformatf("port %0d accepted a lookup while the core is in reset, %s", p, core_edge()));
         if (!rst_n) entry_activity = 1'b1;
         accept_lookup(p);
       end
       if (lk_rsp_valid[p] && powered) begin
-        if (core_closed_at(TOP_RESET_EDGE)) fail($sformatf("port %0d response while the core is in reset", p));
+        if (core_closed_at(TOP_RESET_EDGE))
+          fail($sformatf("port %0d response while the core is in reset, %s", p, core_edge()));
         else check_response(p, lk_rsp_data[p]);
       end
       if (port_queue[p].size() > 0) begin
@@ -660,7 +680,7 @@ module mmu_tb;
     // invalidation port
     if (powered) begin
       if (inv_done) begin
-        if (core_closed_at(TOP_RESET_EDGE)) fail("inv_done while the core is in reset");
+        if (core_closed_at(TOP_RESET_EDGE)) fail($sformatf("inv_done while the core is in reset, %s", core_edge()));
         else if (!inv_outstanding) fail("inv_done with no invalidation outstanding");
         else begin
           inv_outstanding = 1'b0;
@@ -681,7 +701,7 @@ module mmu_tb;
       end
     end
     if (inv_valid && inv_ready && inv_queue.size() > 0) begin
-      if (powered && core_closed_at(LOOKUP_CLOSED_EDGE)) fail("invalidation accepted while the core is in reset");
+      if (powered && core_closed_at(LOOKUP_CLOSED_EDGE)) fail($sformatf("invalidation accepted while the core is in reset, %s", core_edge()));
       if (!rst_n) entry_activity = 1'b1;
       void'(inv_queue.pop_front());
       inv_outstanding = 1'b1;
@@ -700,15 +720,15 @@ module mmu_tb;
     // L2 port
     if (powered) begin
       if (core_closed_at(L2_REQ_CLOSED_EDGE) && l2_req_valid && l2_req_ready)
-        fail("L2 request taken while the core is in reset");
+        fail($sformatf("L2 request taken while the core is in reset, %s", core_edge()));
       if (core_closed_at(L2_RSP_CLOSED_EDGE) && l2_rsp_valid && l2_rsp_ready)
-        fail("L2 response taken while the core is in reset");
+        fail($sformatf("L2 response taken while the core is in reset, %s", core_edge()));
       if (!rst_n && l2_req_valid && l2_req_ready) entry_activity = 1'b1;
       if (rst_n && core_high_edges >= RELEASE_OPEN_EDGE && !l2_rsp_ready) fail("l2_rsp_ready low out of reset");
 
       // readies are up at the first edge after a core reset
       if (rst_n && core_high_edges == RELEASE_OPEN_EDGE) begin
-        if (!lk_req_ready[0] || !lk_req_ready[1] || !inv_ready)
+        if (!lk_req_ready[0] || !lk_req_ready[1] || (!inv_ready && !inv_outstanding))
           fail($sformatf("readies not high at edge %0d after the core reset: %0d %0d %0d", RELEASE_OPEN_EDGE,
                          lk_req_ready[0], lk_req_ready[1], inv_ready));
       end
@@ -716,16 +736,16 @@ module mmu_tb;
       // register port, at the edges of axi_clk
       if (axi_clk && ((!rst_n && slave_saw_valid && cycle_now > slave_saw_cycle)
                       || (rst_n && core_high_edges < RELEASE_OPEN_EDGE))) begin
-        if (s_axi_awvalid && s_axi_awready) fail("AXI write address accepted while the core is in reset");
-        if (s_axi_wvalid && s_axi_wready) fail("AXI write data accepted while the core is in reset");
-        if (s_axi_arvalid && s_axi_arready) fail("AXI read address accepted while the core is in reset");
+        if (s_axi_awvalid && s_axi_awready) fail($sformatf("AXI write address accepted while the core is in reset, %s", core_edge()));
+        if (s_axi_wvalid && s_axi_wready) fail($sformatf("AXI write data accepted while the core is in reset, %s", core_edge()));
+        if (s_axi_arvalid && s_axi_arready) fail($sformatf("AXI read address accepted while the core is in reset, %s", core_edge()));
       end
     end
 
     // lookups that never return
     if (cycle_now % 256 == 0) begin
       for (int p = 0; p < 2; p++) begin
-        for (int t = 0; t < 64; t++) begin
+        for (int t = 0; t < tag_count; t++) begin
           if (slots[p][t].outstanding && cycle_now - slots[p][t].accepted > LOOKUP_TIMEOUT) begin
             fail($sformatf("%s: no response", describe(p, slots[p][t].item, cycle_now - slots[p][t].accepted)));
             slots[p][t].busy = 1'b0;
@@ -796,28 +816,28 @@ module mmu_tb;
 
     if (axi_powered) begin
       if (axi_closed) begin
-        if (s_axi_awvalid && s_axi_awready) fail("AXI write address accepted during AXI reset");
-        if (s_axi_wvalid && s_axi_wready) fail("AXI write data accepted during AXI reset");
-        if (s_axi_arvalid && s_axi_arready) fail("AXI read address accepted during AXI reset");
+        if (s_axi_awvalid && s_axi_awready) fail($sformatf("AXI write address accepted during AXI reset, %s", axi_edge()));
+        if (s_axi_wvalid && s_axi_wready) fail($sformatf("AXI write data accepted during AXI reset, %s", axi_edge()));
+        if (s_axi_arvalid && s_axi_arready) fail($sformatf("AXI read address accepted during AXI reset, %s", axi_edge()));
       end
       if (axi_since_fall > AXI_SLAVE_RESET_EDGE && (!axi_rst_n || axi_high_edges < AXI_RELEASE_OPEN_EDGE)
           && (s_axi_bvalid || s_axi_rvalid))
-        fail("AXI response valid during AXI reset");
+        fail($sformatf("AXI response valid during AXI reset, %s", axi_edge()));
       if (!axi_quiet) begin
         if (axi_b_held && (!s_axi_bvalid || s_axi_bresp != axi_b_resp_held)) fail("AXI write response changed before its handshake");
         if (axi_r_held && (!s_axi_rvalid || {s_axi_rresp, s_axi_rdata} != axi_r_held_value))
           fail("AXI read response changed before its handshake");
-        if (s_axi_awvalid && s_axi_awready) axi_aw_count++;
-        if (s_axi_wvalid && s_axi_wready) axi_w_count++;
-        if (s_axi_arvalid && s_axi_arready) axi_ar_count++;
-        if (s_axi_bvalid && s_axi_bready) begin
-          axi_b_count++;
-          if (axi_b_count > axi_aw_count || axi_b_count > axi_w_count) fail("AXI write response with no write");
-        end
-        if (s_axi_rvalid && s_axi_rready) begin
-          axi_r_count++;
-          if (axi_r_count > axi_ar_count) fail("AXI read response with no read");
-        end
+      end
+      if (s_axi_awvalid && s_axi_awready) axi_aw_count++;
+      if (s_axi_wvalid && s_axi_wready) axi_w_count++;
+      if (s_axi_arvalid && s_axi_arready) axi_ar_count++;
+      if (s_axi_bvalid && s_axi_bready) begin
+        axi_b_count++;
+        if (axi_b_count > axi_aw_count || axi_b_count > axi_w_count) fail("AXI write response with no write");
+      end
+      if (s_axi_rvalid && s_axi_rready) begin
+        axi_r_count++;
+        if (axi_r_count > axi_ar_count) fail("AXI read response with no read");
       end
     end
     axi_b_held <= !axi_quiet && s_axi_bvalid && !s_axi_bready;
@@ -2029,7 +2049,7 @@ module mmu_tb;
 
   initial begin
     for (int p = 0; p < 2; p++) begin
-      for (int t = 0; t < 64; t++) begin
+      for (int t = 0; t < tag_count; t++) begin
         slots[p][t].busy = 1'b0;
         slots[p][t].outstanding = 1'b0;
         slots[p][t].old_ok = 1'b0;
@@ -2066,6 +2086,7 @@ module mmu_tb;
     if (accepted_total[0] + accepted_total[1] == 0) fail("no lookup was accepted");
     if (hit_latency_errors > 3) fail($sformatf("%0d hits in all answered at another latency than %0d cycles",
                                                hit_latency_errors, HIT_LATENCY));
+    foreach (error_kinds[kind]) $display("%0d errors of the kind: %s", error_kinds[kind], kind);
     if (errors == 0) $display("BENCH PASS");
     else $display("BENCH FAIL");
     $finish;

@@ -42,11 +42,31 @@ package mmu_tb_ref;
   // bench state shared by its modules
   longint cycle_now = 0;
   int errors = 0;
-  int error_limit = 20;
+  int error_limit = 300;
+
+  // repeats of one message are counted, and only the first few printed
+  int error_kinds [string];
+
+  // a variable bound keeps this loop rolled where fail is inlined
+  int kind_length = 48;
+
+  function automatic string error_kind(string text);
+    string kind;
+    kind = "";
+    for (int i = 0; i < text.len() && i < kind_length; i++) begin
+      if (text[i] < "0" || text[i] > "9") kind = {kind, string'(text[i])};
+    end
+    return kind;
+  endfunction
 
   function automatic void fail(string text);
+    string kind;
+    kind = error_kind(text);
     errors++;
-    $display("ERROR cycle %0d: %s", cycle_now, text);
+    if (!error_kinds.exists(kind)) error_kinds[kind] = 0;
+    error_kinds[kind]++;
+    if (error_kinds[kind] <= 3) $display("ERROR cycle %0d: %s", cycle_now, text);
+    else if (error_kinds[kind] == 4) $display("ERROR cycle %0d: more of the above follow unprinted", cycle_now);
     if (errors >= error_limit) begin
       $display("too many errors");
       $display("BENCH FAIL");
