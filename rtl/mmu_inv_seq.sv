@@ -61,7 +61,10 @@ module mmu_inv_seq
   logic [BANKS-1:0] epn_bank;
 
   assign accept = inv_valid & inv_ready;
-  assign wi_pending = accept | (wi_valid & ~wi_ready);
+
+  // the walker marks its walks one edge after the wi handshake, so results are
+  // held off through the handshake cycle as well
+  assign wi_pending = accept | wi_valid;
 
   always_ff @(posedge clk) begin
     if (accept) begin

@@ -64,17 +64,37 @@ module mmu_walker
 
   localparam logic [1:0] PH_CAS = 2'd3;
 
+  // scan chains are stitched after synthesis; ptcr bits 63:56 and 11:5 are reserved
+  logic unused;
+
+  assign unused = ^{test_mode, scan_en, scan_in, ptcr[63:56], ptcr[11:5]};
   assign scan_out = '0;
 
-  // configuration
-  logic [63:0] ptcr_q;
+  // internal reset flop, so rst_n reaches one flop like every other boundary input
+  logic reset_n_q;
+
+  always_ff @(posedge clk) begin
+    reset_n_q <= rst_n;
+  end
+
+  // configuration boundary flops; the process-table cache is cleared when the
+  // copy in use takes a new pointer
+  logic walk_enable_q;
+  logic [43:0] patb_q;
+  logic [4:0] pats_q;
+  logic [43:0] patb;
+  logic [4:0] pats;
   logic ptcr_change;
 
   always_ff @(posedge clk) begin
-    ptcr_q <= ptcr;
+    walk_enable_q <= walk_enable;
+    patb_q <= ptcr[55:12];
+    pats_q <= ptcr[4:0];
+    patb <= patb_q;
+    pats <= pats_q;
   end
 
-  assign ptcr_change = ptcr != ptcr_q;
+  assign ptcr_change = (patb_q != patb) | (pats_q != pats);
 
   // engine signals
   logic [N-1:0] alloc;
@@ -139,22 +159,47 @@ module mmu_walker
   logic [5:0] adv_rlim;
   logic [1:0] adv_level;
 
-  // invalidation
-  logic wi_fire;
-  logic wd_taken;
-
-  assign wi_fire = wi_valid & wi_ready;
-  assign wd_taken = wd_valid & wd_ready;
-
-  // walk request
+  // walk request boundary flops; a transfer is taken one edge after its
+  // handshake, from the captured valid and ready
+  logic wr_valid_q;
+  logic wr_ready_q;
+  logic [4:0] wr_id_q;
+  logic [39:0] wr_epn_q;
+  logic [19:0] wr_pid_q;
+  logic [11:0] wr_lpid_q;
+  logic [1:0] wr_acc_q;
+  logic wr_priv_q;
   logic wr_fire;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      wr_valid_q <= 1'b0;
+    end else begin
+      wr_valid_q <= wr_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wr_ready_q <= wr_ready;
+    wr_id_q <= wr_id;
+    wr_epn_q <= wr_epn;
+    wr_pid_q <= wr_pid;
+    wr_lpid_q <= wr_lpid;
+    wr_acc_q <= wr_acc;
+    wr_priv_q <= wr_priv;
+  end
+
+  assign wr_fire = wr_valid_q & wr_ready_q;
+
+  // engine allocation
   logic [N-1:0] alloc_pick;
   logic [N-1:0] alloc_free;
   logic [N-1:0] alloc_grant;
+  logic alloc_spare;
 
-  assign wr_fire = wr_valid & wr_ready;
   assign alloc = wr_fire ? alloc_pick : '0;
   assign alloc_free = eng_idle & ~alloc;
+  assign alloc_spare = |(alloc_free & ~alloc_grant);
 
   mmu_walker_arbiter #(
     .N(N)
@@ -164,15 +209,61 @@ module mmu_walker
     .grant(alloc_grant)
   );
 
+  // ready promises an engine to a handshake that is taken one edge later, so
+  // with only one engine left it is high every second cycle
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       wr_ready <= 1'b0;
       alloc_pick <= '0;
     end else begin
-      wr_ready <= walk_enable & (|alloc_free);
+      wr_ready <= walk_enable_q & (alloc_spare | ((|alloc_free) & !wr_ready));
       alloc_pick <= alloc_grant;
     end
   end
+
+  // invalidation boundary flops; the fields load only while ready is high, so
+  // they hold a taken invalidation until the walker has finished it
+  logic wi_valid_q;
+  logic wi_ready_q;
+  logic [1:0] wi_kind_q;
+  logic [1:0] wi_size_q;
+  logic [39:0] wi_epn_q;
+  logic [19:0] wi_pid_q;
+  logic [11:0] wi_lpid_q;
+  logic wi_fire;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n_q) begin
+      wi_valid_q <= 1'b0;
+    end else begin
+      wi_valid_q <= wi_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    wi_ready_q <= wi_ready;
+    if (wi_ready) begin
+      wi_kind_q <= wi_kind;
+      wi_size_q <= wi_size;
+      wi_epn_q <= wi_epn;
+      wi_pid_q <= wi_pid;
+      wi_lpid_q <= wi_lpid;
+    end
+  end
+
+  assign wi_fire = wi_valid_q & wi_ready_q;
+
+  // result handshake as the engines see it, one edge late
+  logic wd_valid_q;
+  logic wd_ready_q;
+  logic wd_taken;
+
+  always_ff @(posedge clk) begin
+    wd_valid_q <= wd_valid;
+    wd_ready_q <= wd_ready;
+  end
+
+  assign wd_taken = wd_valid_q & wd_ready_q;
 
   // response flop and context flop; the context is selected by the port id so
   // that no engine select sits between the response flop and the request flop
@@ -195,14 +286,15 @@ module mmu_walker
     end
   end
 
-  assign rsp_take = (l2_rsp_valid & l2_rsp_ready) ? rsp_match : '0;
+  // ready is a twin of the reset flop, high exactly while the walker is out of reset
+  always_ff @(posedge clk) begin
+    l2_rsp_ready <= rst_n;
+  end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      l2_rsp_ready <= 1'b0;
+    if (!reset_n_q) begin
       rsp_valid_q <= 1'b0;
     end else begin
-      l2_rsp_ready <= 1'b1;
       rsp_valid_q <= l2_rsp_valid & l2_rsp_ready;
     end
   end
@@ -222,7 +314,7 @@ module mmu_walker
   logic [3:0] ctx_need_next;
 
   always_comb begin
-    ctx_outstanding_next = |(rsp_match & eng_outstanding);
+    ctx_outstanding_next = |(rsp_match & eng_outstanding & ~rsp_take);
     ctx_mark_next = |(rsp_match & eng_marked);
     ctx_phase_next = '0;
     ctx_ea_next = '0;
@@ -289,7 +381,6 @@ module mmu_walker
 
   // request flop; the continuing walk goes first, other engines wait in their own registers
   logic step_present;
-  logic req_busy;
   logic cas_held;
   logic step_issue;
   logic pend_issue;
@@ -301,20 +392,37 @@ module mmu_walker
   logic [3:0] pend_need;
   logic [N-1:0] step_onehot;
 
+  // a request formed while the port flop waits for l2_req_ready goes into the
+  // skid flop, so that l2_req_ready steers only the port flop and the issue
+  // decisions depend on flops alone
+  logic port_free;
+  logic skid_valid;
+  logic [1:0] skid_op;
+  logic [3:0] skid_id;
+  logic [52:0] skid_addr;
+  logic new_valid;
+  logic [1:0] new_op;
+  logic [3:0] new_id;
+  logic [52:0] new_addr;
+
   // the request data follows the step whenever a response is processed, so
   // only the valid bit waits for the leaf and bound checks; compare-and-swap
   // requests always come from the engine's own registers
   assign step_present = rsp_valid_q & ctx_outstanding & !ctx_mark;
-  assign req_busy = l2_req_valid & !l2_req_ready;
-  assign step_issue = step_req & !req_busy;
-  assign cas_held = l2_req_valid & (l2_req_op == L2_CAS);
-  assign pend_issue = !step_present & !req_busy & (|pend_pick) & !(pend_cas & cas_held);
+  assign step_issue = step_req & !skid_valid;
+  assign cas_held = (l2_req_valid & (l2_req_op == L2_CAS)) | (skid_valid & (skid_op == L2_CAS));
+  assign pend_issue = !step_present & !skid_valid & (|pend_pick) & !(pend_cas & cas_held);
 
   always_comb begin
     for (int k = 0; k < N; k++) begin
       step_onehot[k] = rsp_id_q == 4'(k);
     end
   end
+
+  // an engine takes its response from the response flop, one edge after the
+  // capture, which keeps l2_rsp_valid and l2_rsp_id off the engines; until then
+  // a second response with its id finds it no longer outstanding
+  assign rsp_take = (rsp_valid_q & ctx_outstanding) ? step_onehot : '0;
 
   assign req_load = (step_issue ? step_onehot : '0) | (pend_issue ? pend_pick : '0);
 
@@ -327,7 +435,7 @@ module mmu_walker
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       pend_last <= '0;
     end else if (pend_issue) begin
       pend_last <= pend_pick;
@@ -356,24 +464,40 @@ module mmu_walker
     end
   end
 
+  assign new_valid = step_issue | pend_issue;
+  assign new_op = (!step_present & pend_cas) ? L2_CAS : L2_READ;
+  assign new_id = step_present ? rsp_id_q : 4'(pend_index);
+  assign new_addr = step_present ? step_addr : pend_addr;
+  assign port_free = !l2_req_valid | l2_req_ready;
+
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       l2_req_valid <= 1'b0;
+      skid_valid <= 1'b0;
     end else begin
-      l2_req_valid <= req_busy | step_issue | pend_issue;
+      l2_req_valid <= !port_free | skid_valid | new_valid;
+      skid_valid <= !port_free & (skid_valid | new_valid);
     end
   end
 
   always_ff @(posedge clk) begin
-    if (!req_busy) begin
-      if (step_present) begin
-        l2_req_op <= L2_READ;
-        l2_req_id <= rsp_id_q;
-        l2_req_addr <= step_addr;
+    if (!skid_valid) begin
+      skid_op <= new_op;
+      skid_id <= new_id;
+      skid_addr <= new_addr;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (port_free) begin
+      if (skid_valid) begin
+        l2_req_op <= skid_op;
+        l2_req_id <= skid_id;
+        l2_req_addr <= skid_addr;
       end else begin
-        l2_req_op <= pend_cas ? L2_CAS : L2_READ;
-        l2_req_id <= 4'(pend_index);
-        l2_req_addr <= pend_addr;
+        l2_req_op <= new_op;
+        l2_req_id <= new_id;
+        l2_req_addr <= new_addr;
       end
     end
   end
@@ -394,7 +518,7 @@ module mmu_walker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       ev_cas <= 1'b0;
     end else begin
       ev_cas <= l2_req_valid & l2_req_ready & (l2_req_op == L2_CAS);
@@ -416,7 +540,7 @@ module mmu_walker
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       upd_sel <= '0;
     end else begin
       upd_sel <= step_upd_valid ? step_onehot : '0;
@@ -490,9 +614,9 @@ module mmu_walker
 
   mmu_walker_start u_start (
     .clk(clk),
-    .rst_n(rst_n),
-    .patb(ptcr_q[55:12]),
-    .pats(ptcr_q[4:0]),
+    .rst_n(reset_n_q),
+    .patb(patb),
+    .pats(pats),
     .ptcr_change(ptcr_change),
     .eng_start(eng_start),
     .eng_own_root(eng_own_root),
@@ -514,9 +638,9 @@ module mmu_walker
     .fill_base(upd_data[55:8]),
     .fill_size(upd_data[4:0]),
     .inv_fire(wi_fire),
-    .inv_kind(wi_kind),
-    .inv_pid(wi_pid),
-    .inv_lpid(wi_lpid),
+    .inv_kind(wi_kind_q),
+    .inv_pid(wi_pid_q),
+    .inv_lpid(wi_lpid_q),
     .probe_stall(probe_stall),
     .probe_enable(wc_ready),
     .probe_pending(probe_pending),
@@ -535,7 +659,7 @@ module mmu_walker
 
   mmu_walker_cache u_cache (
     .clk(clk),
-    .rst_n(rst_n),
+    .rst_n(reset_n_q),
     .ready(wc_ready),
     .probe_pending(probe_pending),
     .probe(probe),
@@ -560,11 +684,11 @@ module mmu_walker
     .install_size(upd_data[PTE_NLS +: 5]),
     .install_level(adv_level),
     .inv_fire(wi_fire),
-    .inv_kind(wi_kind),
-    .inv_size(wi_size),
-    .inv_epn(wi_epn),
-    .inv_pid(wi_pid),
-    .inv_lpid(wi_lpid),
+    .inv_kind(wi_kind_q),
+    .inv_size(wi_size_q),
+    .inv_epn(wi_epn_q),
+    .inv_pid(wi_pid_q),
+    .inv_lpid(wi_lpid_q),
     .inv_busy(wc_busy)
   );
 
@@ -572,14 +696,14 @@ module mmu_walker
   for (genvar k = 0; k < N; k++) begin : g_engine
     mmu_walker_engine u_engine (
       .clk(clk),
-      .rst_n(rst_n),
+      .rst_n(reset_n_q),
       .alloc(alloc[k]),
-      .alloc_id(wr_id),
-      .alloc_epn(wr_epn),
-      .alloc_pid(wr_pid),
-      .alloc_lpid(wr_lpid),
-      .alloc_acc(wr_acc),
-      .alloc_priv(wr_priv),
+      .alloc_id(wr_id_q),
+      .alloc_epn(wr_epn_q),
+      .alloc_pid(wr_pid_q),
+      .alloc_lpid(wr_lpid_q),
+      .alloc_acc(wr_acc_q),
+      .alloc_priv(wr_priv_q),
       .start_take(start_take[k]),
       .start_sel(start_sel[k]),
       .start_kind(start_kind),
@@ -608,9 +732,9 @@ module mmu_walker
       .req_accept(req_accept[k]),
       .rsp_take(rsp_take[k]),
       .inv_fire(wi_fire),
-      .inv_kind(wi_kind),
-      .inv_pid(wi_pid),
-      .inv_lpid(wi_lpid),
+      .inv_kind(wi_kind_q),
+      .inv_pid(wi_pid_q),
+      .inv_lpid(wi_lpid_q),
       .inv_hit(eng_inv_hit[k]),
       .marked(eng_marked[k]),
       .out_load(out_load_sel[k]),
@@ -651,9 +775,11 @@ module mmu_walker
   logic out_load;
   logic withdraw;
 
-  // a result not yet taken when a covering invalidation is accepted is withdrawn,
-  // and no result is loaded in the cycle of an acceptance; a result is loaded only
-  // into an empty port flop, which keeps wd_ready off the data enables
+  // a result still offered when a covering invalidation is taken is withdrawn,
+  // and none is loaded on that edge. the back end holds wd_ready low through the
+  // handshake cycle of an invalidation, so it cannot take a result on that edge.
+  // a result is loaded only into an empty port flop, which keeps wd_ready off the
+  // data enables
   assign withdraw = wi_fire & (|(eng_out & eng_inv_hit));
   assign out_load = !wd_valid & !wi_fire & (|(out_pick & eng_done & ~eng_mark));
   assign out_load_sel = out_load ? out_pick : '0;
@@ -668,7 +794,7 @@ module mmu_walker
   );
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       out_pick <= '0;
       out_last <= '0;
     end else begin
@@ -753,7 +879,7 @@ module mmu_walker
   assign out_entry = (out_status == ST_OK) ? out_fields : '0;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       wd_valid <= 1'b0;
     end else begin
       wd_valid <= out_load | (wd_valid & !wd_ready & !withdraw);
@@ -774,15 +900,17 @@ module mmu_walker
 
   assign inv_finish = inv_active & !wc_busy & !(|eng_mark);
 
+  // a second invalidation could not be taken one edge after the first, so
+  // ready is never high in two cycles in a row
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!reset_n_q) begin
       inv_active <= 1'b0;
       wi_ready <= 1'b0;
       wi_done <= 1'b0;
       wi_hold <= 1'b0;
     end else begin
       inv_active <= wi_fire | (inv_active & !inv_finish);
-      wi_ready <= wc_ready & !wi_fire & !(inv_active & !inv_finish);
+      wi_ready <= wc_ready & !wi_ready & !wi_fire & !(inv_active & !inv_finish);
       wi_done <= inv_finish;
       wi_hold <= |eng_restarted;
     end

@@ -31,7 +31,7 @@ module mmu_walker_cache
   input  logic [4:0] install_size,
   input  logic [1:0] install_level,
 
-  // invalidation
+  // invalidation; its fields stay unchanged until the sweep has ended
   input  logic inv_fire,
   input  logic [1:0] inv_kind,
   input  logic [1:0] inv_size,
@@ -58,23 +58,6 @@ module mmu_walker_cache
     end else if (!ready) begin
       init_row <= init_row + 1'b1;
       ready <= &init_row;
-    end
-  end
-
-  // invalidation held for the sweep
-  logic [1:0] inv_kind_q;
-  logic [1:0] inv_size_q;
-  logic [39:0] inv_epn_q;
-  logic [19:0] inv_pid_q;
-  logic [11:0] inv_lpid_q;
-
-  always_ff @(posedge clk) begin
-    if (inv_fire) begin
-      inv_kind_q <= inv_kind;
-      inv_size_q <= inv_size;
-      inv_epn_q <= inv_epn;
-      inv_pid_q <= inv_pid;
-      inv_lpid_q <= inv_lpid;
     end
   end
 
@@ -297,11 +280,11 @@ module mmu_walker_cache
     .hit_span(leaf_hit_span),
     .hit_level(leaf_hit_level),
     .sweep(rmw_sweep),
-    .inv_kind(inv_kind_q),
-    .inv_size(inv_size_q),
-    .inv_epn(inv_epn_q),
-    .inv_pid(inv_pid_q),
-    .inv_lpid(inv_lpid_q),
+    .inv_kind(inv_kind),
+    .inv_size(inv_size),
+    .inv_epn(inv_epn),
+    .inv_pid(inv_pid),
+    .inv_lpid(inv_lpid),
     .install_lpid(ins_lpid),
     .install_pid(ins_pid),
     .install_epn(ins_epn),
@@ -326,11 +309,11 @@ module mmu_walker_cache
     .hit_span(upper_hit_span),
     .hit_level(upper_hit_level),
     .sweep(rmw_sweep),
-    .inv_kind(inv_kind_q),
-    .inv_size(inv_size_q),
-    .inv_epn(inv_epn_q),
-    .inv_pid(inv_pid_q),
-    .inv_lpid(inv_lpid_q),
+    .inv_kind(inv_kind),
+    .inv_size(inv_size),
+    .inv_epn(inv_epn),
+    .inv_pid(inv_pid),
+    .inv_lpid(inv_lpid),
     .install_lpid(ins_lpid),
     .install_pid(ins_pid),
     .install_epn(ins_epn),
@@ -345,7 +328,7 @@ module mmu_walker_cache
   // probe result; a hit that a running invalidation covers counts as a miss
   logic covered;
 
-  assign covered = inv_busy & ((inv_kind_q == INV_ALL) | ((check_lpid == inv_lpid_q) & ((inv_kind_q == INV_PARTITION) | (check_pid == inv_pid_q))));
+  assign covered = inv_busy & ((inv_kind == INV_ALL) | ((check_lpid == inv_lpid) & ((inv_kind == INV_PARTITION) | (check_pid == inv_pid))));
   assign hit = check & (leaf_hit | upper_hit) & !covered;
   assign hit_base = leaf_hit ? leaf_hit_base : upper_hit_base;
   assign hit_size = leaf_hit ? leaf_hit_size : upper_hit_size;

@@ -173,7 +173,7 @@ module mmu_walker_engine
         end
       end
       OUT: begin
-        // a result taken in the cycle of an acceptance is not in flight
+        // a result that the back end took before the invalidation is not in flight
         if (out_taken) begin
           state_next = IDLE;
           restarted_next = 1'b0;
@@ -218,7 +218,7 @@ module mmu_walker_engine
       pend <= pend_next;
       in_flight <= req_load | (in_flight & !req_accept);
       outstanding <= req_accept | (outstanding & !rsp_take);
-      response <= (rsp_take & outstanding) | (response & !upd_sel);
+      response <= rsp_take | (response & !upd_sel);
       own_root <= own_root_next;
       mark <= mark_next;
       restarted <= restarted_next;
