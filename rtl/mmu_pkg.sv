@@ -1,7 +1,7 @@
 package mmu_pkg;
 
   // sizing
-  localparam int WALK_ENGINES = 8;
+  localparam int WALK_ENGINES = 4;
   localparam int BANKS = 4;
   localparam int SETS = 256;
   localparam int WAYS = 4;
