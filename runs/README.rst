@@ -57,6 +57,16 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - not run
      - 4365
      - `mmu_r4`_
+   * - mmu_r5
+     - top
+     - clock tree (trial)
+     - +15
+     - 0
+     - +15 (FF)
+     - not run
+     - not run
+     - 5014
+     - `mmu_r5`_
    * - bank_r1
      - bank
      - placement
@@ -107,13 +117,25 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - not run
      - 3929
      - `walker_r2`_
+   * - walker_r3
+     - walker
+     - placement
+     - +80
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 3009
+     - `walker_r3`_
 
 .. _mmu_r1: mmu_r1.rst
 .. _mmu_r2: mmu_r2.rst
 .. _mmu_r3: mmu_r3.rst
 .. _mmu_r4: mmu_r4.rst
+.. _mmu_r5: mmu_r5.rst
 .. _bank_r1: bank_r1.rst
 .. _bank_r2: bank_r2.rst
 .. _walker_r1: walker_r1.rst
 .. _walker_r2: walker_r2.rst
 .. _bank_r3: bank_r3.rst
+.. _walker_r3: walker_r3.rst
