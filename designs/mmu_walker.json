@@ -57,7 +57,9 @@
       "+test=workload",
       "+test=directed",
       "+test=random +seed=1",
+      "+test=random +seed=4 +verilator+rand+reset+2",
       "+test=resets +seed=2",
+      "+test=resets +seed=5 +verilator+rand+reset+2",
       "+test=axi_sweep",
       "+test=invalidate",
       "+test=stress +seed=3",

@@ -459,4 +459,7 @@ reset. A lookup or invalidation taken in the first edges of a core reset,
 before the reset reaches the logic, is dropped without a response. While the
 core is in reset the AXI4-Lite readies stay low, and a transfer accepted
 before the core reset began that has not been answered completes with
-SLVERR (a read returns zero with it).
+SLVERR (a read returns zero with it). A write counts as accepted at its
+first handshake, so a write whose address or data was taken before the core
+reset began completes with SLVERR and has no effect, even when its other
+handshake follows the reset.

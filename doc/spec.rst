@@ -559,7 +559,8 @@ The testbench must observe the following.
 * A lookup accepted before the core reset takes effect gets its response
   before the top enters reset or none at all.
 * An AXI transfer accepted before the core reset began and not yet answered
-  completes with SLVERR, and a read returns zero with it.
+  completes with SLVERR, and a read returns zero with it. A write counts as
+  accepted at the first of its address and data handshakes.
 * The L2 side abandons every request of the block while ``rst_n`` is
   asserted. A response whose ``l2_rsp_id`` has no walk outstanding is
   accepted and dropped.

@@ -1,7 +1,4 @@
 #!/usr/bin/env python3
-"""Write the testbench inputs under tests/cases: the memory image with the
-page tables, the page list for random traffic, the named addresses that the
-bench uses and the directed script with its expected responses."""
 
 import argparse
 import os
@@ -10,7 +7,7 @@ import random
 from mmu_model import (
     ACC_FETCH, ACC_LOAD, ACC_STORE, Allocator, ERR_CAS, ERR_READ, INV_ADDR,
     INV_ALL, INV_PARTITION, INV_PROCESS, Memory, PERM_P, PERM_R, PERM_W, PERM_X,
-    PTE_CHG, PTE_VALID, SHAPE_1G, SHAPE_2M, SHAPE_4K, SHAPE_64K, ST_OK, Tree,
+    SHAPE_1G, SHAPE_2M, SHAPE_4K, SHAPE_64K, ST_OK, Tree,
     bits, dir_value, encode_invalidation, encode_request, encode_response,
     leaf_value, pate_value, prte_value, ptcr_value, translate)
 
@@ -760,9 +757,9 @@ def directed(world):
     s.mem_write(addr, leaf_value(w.rpn(30), RWX, att=0x32), comment="1 GB leaf changed")
     s.inv(INV_ADDR, size=3, epn=w.inplace_1g, pid=11, lpid=0)
     s.lookup(0, 11, w.inplace_1g | 0x3_0001, L, expect=ST_OK)
-    t2_ = w.trees[(0, 2)]
+    t64 = w.trees[(0, 2)]
     e64 = w.inplace_64k
-    addr = t2_.entry_addr(e64, SHAPE_64K, 3)
+    addr = t64.entry_addr(e64, SHAPE_64K, 3)
     s.lookup(0, 2, e64 | 0x3, L)
     s.lookup(0, 2, e64 | 0xc, L)
     s.mem_write(addr, leaf_value(w.rpn(16), RWX, att=0x33), comment="64 KB leaf changed")

@@ -483,6 +483,7 @@ module mmu
     .rst_n(axi_slave_rst_n),
     .rst_early_n(axi_sync_n),
     .core_rst_n(core_sync_n),
+    .regs_rst_n(regs_rst_n),
     .s_axi_awvalid(s_axi_awvalid),
     .s_axi_awready(s_axi_awready),
     .s_axi_awaddr(s_axi_awaddr[11:2]),

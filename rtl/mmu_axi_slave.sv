@@ -3,6 +3,7 @@ module mmu_axi_slave (
   input  logic rst_n,
   input  logic rst_early_n,
   input  logic core_rst_n,
+  input  logic regs_rst_n,
 
   // AXI4-Lite
   input  logic s_axi_awvalid,
@@ -155,12 +156,13 @@ module mmu_axi_slave (
     end
   end
 
-  // ready is low while either side is in reset, and leads the slave into
-  // its own reset by one cycle
+  // ready falls with the early copy of either reset, one cycle before the
+  // logic behind it, and rises only once the slave and the register file
+  // both run
   always_ff @(posedge axi_clk) begin
-    s_axi_awready <= rst_early_n & core_rst_n & ~aw_full_next;
-    s_axi_wready <= rst_early_n & core_rst_n & ~w_full_next;
-    s_axi_arready <= rst_early_n & core_rst_n & ~ar_full_next;
+    s_axi_awready <= rst_early_n & rst_n & core_rst_n & regs_rst_n & ~aw_full_next;
+    s_axi_wready <= rst_early_n & rst_n & core_rst_n & regs_rst_n & ~w_full_next;
+    s_axi_arready <= rst_early_n & rst_n & core_rst_n & regs_rst_n & ~ar_full_next;
   end
 
 endmodule

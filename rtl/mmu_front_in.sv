@@ -54,7 +54,7 @@ module mmu_front_in
   // ready takes the reset one cycle ahead of the entries behind it, so no
   // handshake lands in a cycle where the entries are being cleared
   always_ff @(posedge clk) begin
-    req_ready <= rst_early_n & ~skid_valid_next;
+    req_ready <= rst_early_n & rst_n & ~skid_valid_next;
   end
 
   always_ff @(posedge clk) begin

@@ -182,7 +182,7 @@ module mmu_inv_seq
 
   // ready leads the sequencer into reset by one cycle
   always_ff @(posedge clk) begin
-    inv_ready <= rst_early_n & ~wi_hold_q & ~(accept | (active & ~complete));
+    inv_ready <= rst_early_n & rst_n & ~wi_hold_q & ~(accept | (active & ~complete));
   end
 
   assign busy = active;

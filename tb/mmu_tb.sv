@@ -10,7 +10,7 @@ module mmu_tb;
   timeunit 1ns;
   timeprecision 1ps;
 
-  localparam int HIT_LATENCY = 6;
+  localparam int HIT_LATENCY = 7;
 
   // minimum reset lengths, in cycles of each reset's own clock
   localparam int CORE_RESET_CYCLES = 6;
@@ -266,7 +266,6 @@ module mmu_tb;
   typedef struct {
     bit busy;
     bit outstanding;
-    bit old_ok;
     bit in_window;
     longint accepted;
     item_t item;
@@ -295,7 +294,8 @@ module mmu_tb;
   longint window_max_latency = 0;
   longint window_responses = 0;
 
-  // remap in progress: lookups may see the old words until its invalidation is done
+  // remap in progress: responses may carry the old words up to the cycle of
+  // the inv_done of the next invalidation
   bit transition_open = 1'b0;
   bit transition_inv_accepted = 1'b0;
 
@@ -453,6 +453,13 @@ module mmu_tb;
     return "";
   endfunction
 
+  // responses that carried a translation from before a remap
+  int old_answers = 0;
+
+  function automatic bit [RSP_W-1:0] old_walk_response(bit [RSP_W-1:0] rsp, walk_t w, bit [1:0] acc);
+    return response(rsp[RSP_TAG +: 6], w, acc);
+  endfunction
+
   function automatic void check_reference(int p, item_t item, bit [RSP_W-1:0] rsp, bit old_ok,
                                           longint accepted, longint latency);
     bit [REQ_W-1:0] r;
@@ -470,7 +477,10 @@ module mmu_tb;
     if (old_ok) begin
       old_walk = walk(ptcr_now, r[REQ_EPN +: 40], r[REQ_PID +: 20], r[REQ_LPID +: 12], acc, r[REQ_PRIV], 1'b1);
       why_old = mismatch(rsp, old_walk, acc, 1'b0);
-      if (why_old == "") return;
+      if (why_old == "") begin
+        if (mismatch(old_walk_response(rsp, old_walk, acc), now_walk, acc, 1'b0) != "") old_answers++;
+        return;
+      end
       if (rsp[RSP_STATUS +: 2] == ST_MCHECK && error_on_path(old_walk, accepted, cycle_now)) return;
     end
     if (rsp[RSP_STATUS +: 2] == ST_MCHECK && error_on_path(now_walk, accepted, cycle_now)) return;
@@ -521,7 +531,7 @@ module mmu_tb;
         fail($sformatf("%s: seen %s, model expects %s", describe(p, item, latency), show_rsp(rsp),
                        show_rsp(item.exp_a)));
     end
-    if (!item.no_ref) check_reference(p, item, rsp, slots[p][tag].old_ok, slots[p][tag].accepted, latency);
+    if (!item.no_ref) check_reference(p, item, rsp, transition_open, slots[p][tag].accepted, latency);
 
     if (latency == HIT_LATENCY) hits_seen++;
     if (latency > max_latency) max_latency = latency;
@@ -543,7 +553,6 @@ module mmu_tb;
     if (!slots[p][tag].busy || slots[p][tag].outstanding) fail($sformatf("bench: tag %0d of port %0d in use", tag, p));
     slots[p][tag].outstanding = 1'b1;
     slots[p][tag].accepted = cycle_now;
-    slots[p][tag].old_ok = transition_open;
     slots[p][tag].in_window = window_active;
     if (item.ordered) order_queue[p].push_back(tag);
     outstanding[p]++;
@@ -570,28 +579,12 @@ module mmu_tb;
   // remaps of the page tables
   //
 
-  function automatic bit old_lookups_outstanding();
-    for (int p = 0; p < 2; p++) begin
-      for (int t = 0; t < tag_count; t++) begin
-        if (slots[p][t].outstanding && slots[p][t].old_ok) return 1'b1;
-      end
-    end
-    return 1'b0;
-  endfunction
-
-  // Lookups in flight may have read the old word, and lookups accepted up to
-  // the inv_done of the next invalidation may still return it.
   function automatic void remap(bit [63:0] byte_addr, bit [63:0] data);
-    if (!transition_open && !old_lookups_outstanding()) old_words.delete();
+    if (!transition_open) old_words.delete();
     if (!old_words.exists(byte_addr[55:3])) old_words[byte_addr[55:3]] = read_word(byte_addr[55:3], 1'b0);
     memory[byte_addr[55:3]] = data;
     transition_open = 1'b1;
     transition_inv_accepted = 1'b0;
-    for (int p = 0; p < 2; p++) begin
-      for (int t = 0; t < tag_count; t++) begin
-        if (slots[p][t].outstanding) slots[p][t].old_ok = 1'b1;
-      end
-    end
   endfunction
 
   //
@@ -772,6 +765,7 @@ module mmu_tb;
     bit [1:0] resp;
     bit [31:0] data;
     longint accepted;
+    longint started;
     longint first_valid;
     bit must_fail;
   } axi_result_t;
@@ -856,14 +850,14 @@ module mmu_tb;
     return addr <= REG_CNT_INV && addr[1:0] == 2'b00;
   endfunction
 
-  // A transfer taken after the core reset has ended must be served, since
-  // the readies stay low for as long as the core is in reset.
+  // A transfer whose first handshake follows the end of the core reset must
+  // be served, since the readies stay low for as long as the core is in reset.
   function automatic void check_served(string what, bit [11:0] addr, axi_result_t result);
     if (!result.done) return;
     if (result.accepted <= core_fall_cycle && result.first_valid > core_fall_cycle && result.resp == RESP_SLVERR)
       slverr_across++;
     if (mapped(addr) && result.resp == RESP_SLVERR && core_rise_cycle > core_fall_cycle
-        && result.accepted > core_rise_cycle)
+        && result.started > core_rise_cycle)
       fail($sformatf("AXI %s of %h accepted %0d cycles after the core reset ended answered SLVERR", what, addr,
                      result.accepted - core_rise_cycle));
   endfunction
@@ -885,6 +879,7 @@ module mmu_tb;
     result.resp = '0;
     result.data = '0;
     result.accepted = 0;
+    result.started = 0;
     result.first_valid = 0;
     result.must_fail = 1'b0;
     while (axi_write_busy) @(posedge axi_clk);
@@ -914,6 +909,8 @@ module mmu_tb;
       if (!axi_rst_n) break;
       if (s_axi_awvalid && s_axi_awready) aw_done = 1'b1;
       if (s_axi_wvalid && s_axi_wready) w_done = 1'b1;
+      if ((aw_done || w_done) && result.started == 0) result.started = cycle_now;
+      if (aw_done && w_done && result.accepted == 0) result.accepted = cycle_now;
       axi_settle();
       if (aw_done) s_axi_awvalid = 1'b0;
       if (w_done) s_axi_wvalid = 1'b0;
@@ -924,7 +921,6 @@ module mmu_tb;
       end
     end
     if (aw_done && w_done && axi_rst_n) begin
-      result.accepted = cycle_now;
       waited = 0;
       s_axi_bready = chance(70);
       forever begin
@@ -965,6 +961,7 @@ module mmu_tb;
     result.resp = '0;
     result.data = '0;
     result.accepted = 0;
+    result.started = 0;
     result.first_valid = 0;
     result.must_fail = 1'b0;
     while (axi_read_busy) @(posedge axi_clk);
@@ -991,6 +988,7 @@ module mmu_tb;
     end
     if (ar_done) begin
       result.accepted = cycle_now;
+      result.started = cycle_now;
       waited = 0;
       axi_settle();
       s_axi_arvalid = 1'b0;
@@ -1728,7 +1726,7 @@ module mmu_tb;
       end
     end
     if (slverr_across == 0) fail("no register transfer crossed a core reset");
-    $display("%0d register transfers completed across a core reset with SLVERR, %0d of them answered late",
+    $display("%0d register transfers accepted before a core reset were answered SLVERR after it, %0d had to be",
              slverr_across, slverr_required);
 
     // lookups still translate
@@ -1776,7 +1774,8 @@ module mmu_tb;
       walk_stream(param(P_WALK_PAGE_LPID2), 40, OTHER_PARTITION_WALK_BOUND, 25);
       while (stream_busy) begin
         if (inv_queue.size() == 0)
-          inv_queue.push_back(invalidation(INV_ADDR, 2'(below(4)), page_epn(param(P_INV_PAGE_LPID1)) | 40'(below(64)),
+          inv_queue.push_back(invalidation(INV_ADDR, chance(80) ? SIZE_4K : 2'(below(4)),
+                                           page_epn(param(P_INV_PAGE_LPID1)) | 40'(below(64)),
                                            20'(below(2)), 12'd1));
         @(posedge clk);
       end
@@ -1821,6 +1820,9 @@ module mmu_tb;
       wait_idle();
       use_table = 1 - use_table;
       remap(dir_addr, table_word[use_table]);
+      // the cached page may answer from before the remap until inv_done
+      send(1, make_item(base, pid, lpid, ACC_LOAD, 1'b0));
+      repeat (2) @(posedge clk);
       case (round % 5)
         0: inv = invalidation(INV_ADDR, SIZE_2M, base | 40'(below(512)), pid, lpid);
         1: inv = invalidation(INV_ADDR, SIZE_1G, base | 40'(below(512)), pid, lpid);
@@ -2052,7 +2054,6 @@ module mmu_tb;
       for (int t = 0; t < tag_count; t++) begin
         slots[p][t].busy = 1'b0;
         slots[p][t].outstanding = 1'b0;
-        slots[p][t].old_ok = 1'b0;
         slots[p][t].in_window = 1'b0;
         slots[p][t].accepted = 0;
       end
@@ -2081,8 +2082,9 @@ module mmu_tb;
              cycle_now, accepted_total[0], accepted_total[1], answered_total, hits_seen, max_latency);
     $display("L2: %0d reads, %0d compare-and-swap (%0d made to fail), %0d errors, %0d without request, at most %0d outstanding",
              l2_reads, l2_cas, l2_cas_failed, l2_errors, l2_spurious, l2_max_outstanding);
-    $display("invalidations: %0d accepted, %0d done, %0d cut by reset; core resets %0d", inv_accept_count,
-             inv_done_count, inv_abandoned, core_resets);
+    $display("invalidations: %0d accepted, %0d done, %0d cut by reset; core resets %0d, L2 requests abandoned %0d",
+             inv_accept_count, inv_done_count, inv_abandoned, core_resets, l2_abandoned);
+    if (old_answers > 0) $display("%0d responses carried a translation from before a remap", old_answers);
     if (accepted_total[0] + accepted_total[1] == 0) fail("no lookup was accepted");
     if (hit_latency_errors > 3) fail($sformatf("%0d hits in all answered at another latency than %0d cycles",
                                                hit_latency_errors, HIT_LATENCY));

@@ -40,8 +40,9 @@ module mmu_tb_l2
   logic spurious_q = 1'b0;
   int burst_left = 0;
 
-  // request ready also waits for the presented response to be taken
-  assign l2_req_ready = ready_q && !spurious_q && !l2_freeze && !(valid_q && !l2_rsp_ready);
+  // Request ready also waits for the presented response to be taken. During
+  // a core reset it stays high, so that a request the block makes shows.
+  assign l2_req_ready = ready_q && !l2_freeze && (!rst_n || (!spurious_q && !(valid_q && !l2_rsp_ready)));
   assign l2_rsp_valid = valid_q;
   assign l2_rsp_id = id_q;
   assign l2_rsp_data = data_q;
@@ -156,6 +157,7 @@ module mmu_tb_l2
 
     if (!rst_n) begin
       // abandon everything; offer a response that no request owns
+      l2_abandoned += pending.size();
       pending.delete();
       for (int i = 0; i < 16; i++) busy[i] = 1'b0;
       burst_left = 0;

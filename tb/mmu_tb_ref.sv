@@ -37,6 +37,7 @@ package mmu_tb_ref;
   longint l2_errors = 0;
   longint l2_spurious = 0;
   longint l2_cas_failed = 0;
+  longint l2_abandoned = 0;
   int l2_max_outstanding = 0;
 
   // bench state shared by its modules
@@ -157,7 +158,7 @@ package mmu_tb_ref;
     return 2'd0;
   endfunction
 
-  // the walk of the specification over the memory as it is now, or with the
+  // the table walk over the memory as it is now, or with the
   // words of the open remap as they were before it
   function automatic walk_t walk(bit [63:0] ptcr, bit [39:0] epn, bit [19:0] pid,
                                  bit [11:0] lpid, bit [1:0] acc, bit priv, bit old);
