@@ -11,12 +11,13 @@ synchronous active-low ``rst_n``, registered at the top, and capture it in
 their own flop, so they enter and leave reset one edge after the top's
 logic. Field positions are the constants of ``mmu_pkg``.
 
-Because both sides are registered, a valid/ready pair across the boundary
-works as follows. The sender raises valid for one cycle for each transfer,
-and every valid is a transfer. It may send in any cycle in which the ready
-that it has captured is high. The receiver keeps ready high only while it
-has room for three more transfers, which covers the transfers sent before a
-low ready reaches the sender.
+A valid/ready pair across the boundary is an ordinary handshake with a
+registered valid and a registered ready. A transfer takes place at an edge
+at which both are high, and the sender holds valid and its data until then,
+apart from the withdrawal of ``wd_valid`` described under `Walker`_. The
+receiver captures valid, ready and data in its boundary flops and acts on
+the transfer one edge after the handshake, so a ready that it raises must
+allow for that edge.
 
 Bank
 ----
@@ -58,6 +59,12 @@ response (``rsp_walk`` low) or a miss, never both. ``miss_cause`` is 0 when
 no entry matched, 1 when an entry matched but refused the access, 2 when a
 way had a parity error and 3 when more than one way matched. A way with a
 parity error, and every matching way of a multiple hit, is invalidated.
+
+Responses have no ready. A walk result that meets a hit of its port at F3
+waits in the front end's return queue of that port, which holds one result
+for each bank. The back end therefore keeps one return credit for each port
+and bank, four a port, and sends a ``FILL0`` or ``RESPOND`` for a port to a
+bank only against that credit, which returns when the result leaves F3.
 
 The bank queues up to ``CMD_QUEUE`` commands, and the back end keeps one
 credit for each queue place. ``cmd_credit`` pulses once for each command,
@@ -126,11 +133,11 @@ Walker
    * - ``ptcr``, ``walk_enable``
      - in
      - 64, 1
-     - from the register file
+     - from the register file; a change of ``ptcr`` bits 55:12 or 4:0 clears the process-table cache two edges later
    * - ``wr_valid``, ``wr_ready``
      - in, out
      - 1, 1
-     - walk request; ready while the walker is out of reset, since the back end keeps a credit for each engine
+     - walk request; ready only when an engine will still be free one cycle later
    * - ``wr_id``, ``wr_epn``, ``wr_pid``, ``wr_lpid``, ``wr_acc``, ``wr_priv``
      - in
      - 5, 40, 20, 12, 2, 1
@@ -138,7 +145,7 @@ Walker
    * - ``wd_valid``, ``wd_ready``
      - out, in
      - 1, 1
-     - walk result; the result's engine is free from this transfer on
+     - walk result, at most one every second cycle; valid can be withdrawn without a transfer when a covering invalidation is taken
    * - ``wd_id``, ``wd_status``, ``wd_entry``
      - out
      - 5, 2, 128
@@ -146,7 +153,7 @@ Walker
    * - ``wi_valid``, ``wi_ready``
      - in, out
      - 1, 1
-     - invalidation; ready while the walker is out of reset and holds no invalidation
+     - invalidation; ready while the walker is out of reset and holds no invalidation, never in two cycles in a row
    * - ``wi_kind``, ``wi_size``, ``wi_epn``, ``wi_pid``, ``wi_lpid``
      - in
      - 2, 2, 40, 20, 12
@@ -168,21 +175,33 @@ Walker
      - 1
      - one-cycle pulse for each compare-and-swap sent
 
-The back end keeps ``WALK_ENGINES`` engine credits. It takes one for each
-walk request and returns it when it captures the walk's result, so a request
-always finds a free engine.
+The walker captures ``wr_*`` and ``wi_*`` in boundary flops together with
+its own ready and acts one edge after the handshake. ``wr_ready`` is
+therefore loaded high only when an engine will still be free one cycle
+later, after the request in the boundary flops has taken its engine. With
+one engine left it is high in every second cycle. ``wi_ready`` is never
+high in two cycles in a row, because a second invalidation could not be
+taken one edge after the first. A result is loaded into the ``wd_*`` flops
+only while they are empty, so results come at most every second cycle. The
+result's engine is freed one edge after the transfer.
 
-The walker takes an invalidation on the edge after it captures ``wi_valid``.
-On that edge it marks each walk in flight whose partition ID matches, and
-for process and address invalidations whose process ID matches too. A
-finished walk whose result has not been sent counts as in flight, and a
-result sent on that edge or before does not. On the same edge process,
-partition and all-invalidations clear the matching process-table cache
-entries. A marked walk installs nothing that it has read. If it has a read
-outstanding, it waits for the response and drops it, and then restarts at
-the process-table lookup. Until the walk cache has finished the
-invalidation, a walk-cache hit that the invalidation covers is treated as a
-miss, and an address invalidation removes every walk-cache entry whose range
-overlaps the page's. The back end counts every result that it captures up to
-the third edge after the one that sent ``wi_valid`` as sent before the
-invalidation.
+The walker takes an invalidation one edge after its handshake, at edge W+1
+for a handshake at edge W. On that edge it marks each walk in flight whose
+partition ID matches, and for process and address invalidations whose
+process ID matches too. A finished walk whose result has not been
+transferred counts as in flight. When the result on ``wd_valid`` belongs to
+a marked walk, ``wd_valid`` falls at W+1 without a transfer and the walk
+restarts like the others. On the same edge process, partition and
+all-invalidations clear the matching process-table cache entries. A marked
+walk installs nothing that it has read. If it has a read outstanding, it
+waits for the response and drops it, and then restarts at the process-table
+lookup. Until the walk cache has finished the invalidation, a walk-cache hit
+that the invalidation covers is treated as a miss, and an address
+invalidation removes every walk-cache entry whose range overlaps the
+page's.
+
+The back end holds ``wd_ready`` low from the acceptance of an invalidation
+through the cycle of the handshake W, so the earliest result that it can
+take afterwards is taken at W+2, after the walker has marked its walks and
+withdrawn a marked result. Results taken before the acceptance go to the
+banks ahead of the invalidation's commands, and later ones after them.

@@ -2,11 +2,11 @@ Specification
 =============
 
 Pumlumon-MMU is the second-level TLB and radix page-table walker of one
-server core. It holds 4,096 translations in four copies of a bank
-partition, walks misses in a walker partition, and arbitrates, steers,
-queues misses and sequences invalidations in the top level. It is built in
-ASAP7 for a 1.111 ns clock (0.9 GHz), with 18 SRAM macros and about 109,000
-cells as placed. What is seen at the ports and registers is specified in
+server core. It holds 4,096 translations in four copies of a bank partition,
+walks misses in a walker partition, and arbitrates, steers, queues misses
+and sequences invalidations in the top level. It is built in ASAP7 for a
+1.111 ns clock (0.9 GHz), with 18 SRAM macros and about 123,000 cells in its
+first synthesis. What is seen at the ports and registers is specified in
 :doc:`interface`, and the signals between the levels in :doc:`partitions`.
 Field positions and sizes are the constants of ``mmu_pkg``.
 
@@ -19,30 +19,40 @@ Design
    * - Level
      - Module
      - Instances
-     - Planned cells
+     - Planned cells (corrected)
+     - Cells, first synthesis
      - Macros
    * - top
      - ``mmu``
      - 
      - 11,000 of its own
+     - 33,565 of its own
      - 
    * - bank partition
      - ``mmu_bank``
      - ``u_bank0``, ``u_bank1``, ``u_bank2``, ``u_bank3``
      - 19,000 each
+     - 16,857 each
      - four ``fakeram_256x128``, one for each way
    * - walker partition
      - ``mmu_walker``
      - ``u_walker``
      - 22,000 with eight engines
+     - 22,071 with four engines, 29,346 with eight
      - two ``fakeram7_64x256``
 
 Both partitions are hardened once and instantiated by ``mmu`` without
 parameter overrides, so every size is a constant of ``mmu_pkg``. The number
-of walk engines, ``WALK_ENGINES``, is the main size lever. It is 8 and may be
-set anywhere from 4 to 12 after the first synthesis, to bring the total
-nearest 109,000 cells. Miss throughput follows it, since each engine holds
-one walk.
+of walk engines, ``WALK_ENGINES``, is the main size lever. It may be set
+anywhere from 4 to 12 after the first synthesis, to bring the total nearest
+the planned 109,000 cells. The first synthesis of every level gives 130,339
+cells with eight engines and 123,064 with four, so ``WALK_ENGINES`` is 4.
+Miss throughput follows it, since each engine holds one walk.
+
+The planned sizes in the table above are corrected by the first synthesis.
+The top has three times its planned 11,000 cells, mostly in the miss queue
+(about 20,900 cells). Its 24 entries of 82 bits are written from two lanes,
+and each lane has a 75-bit read port and 24 join comparators.
 
 .. list-table:: Modules
    :header-rows: 1
@@ -85,7 +95,7 @@ one walk.
      - Value
      - Meaning
    * - ``WALK_ENGINES``
-     - 8
+     - 4
      - concurrent walks, 4 to 12 accepted
    * - ``BANKS``, ``SETS``, ``WAYS``
      - 4, 256, 4
@@ -95,7 +105,7 @@ one walk.
      - miss queue entries, entries reserved for each lookup port
    * - ``RETURN_ENTRIES``
      - 4
-     - return queue places and return credits for each port
+     - return queue places and return credits for each port, one for each bank
    * - ``CMD_QUEUE``
      - 4
      - command queue places in each bank
@@ -279,10 +289,10 @@ match that walk's first miss, because the walk's permission check and its R
 and C update depend on all of them. A walk is open for joining from the
 allocation of its first miss until the back end takes its result. A miss
 that matches a walk whose result has been taken starts a walk of its own.
-Any other miss starts its own walk. The back end keeps one credit for each
-walk engine, taken by a walk request and returned when the walk's result is
-captured, and sends the oldest waiting walk while it holds a credit and
-``CONTROL`` enables walks.
+Any other miss starts its own walk. The back end offers one walk request at
+a time while ``CONTROL`` enables walks and holds it until the walker takes
+it, and the walker raises ``wr_ready`` only when an engine will still be
+free when it acts on the request (see :doc:`partitions`).
 
 The front end keeps the entry credits, so that a miss on its way from a bank
 to the queue is counted. A lookup takes a credit when it enters F2. A hit
@@ -290,8 +300,9 @@ returns it when its response leaves F3, and a miss returns it when its queue
 entry frees, that is, when the entry's fill or respond command has been sent
 on the command bus. A port may take a credit while it holds fewer than six,
 or while the free credits left after taking one are at least six minus the
-credits that the other port holds. A lookup holds its credit for six cycles, so two lookups a cycle
-hold 12, and the other 12 cover the misses of eight walks in flight.
+credits that the other port holds. A lookup holds its credit for six cycles,
+so two lookups a cycle hold 12, and the other 12 cover the misses of eight
+walks in flight.
 
 Command bus and return path
 ---------------------------
@@ -308,13 +319,14 @@ leaves its queue.
 A walk that ends translated sends a fill to the bank of its page for its
 first miss and a ``RESPOND`` to the same bank for each joined miss. A walk
 that ends in a fault sends only ``RESPOND`` commands. Bank responses have no
-ready, so the back end sends a fill or respond for port ``p`` only against
-one of ``RETURN_ENTRIES`` return credits for ``p``. At the front end a walk
-result that finds its port's F3 slot taken by a hit waits in a four-entry
-return queue, and the credit returns when the result leaves F3. While a
+ready. At the front end a walk result that finds its port's F3 slot taken by
+a hit waits in the port's return queue, which has one entry for each bank.
+The back end keeps one return credit for each port and bank (four a port)
+and sends a fill or respond for port ``p`` to a bank only against the credit
+of ``p`` and that bank, which returns when the result leaves F3. While a
 port's return queue is not empty, the front end lets no lookup of that port
-into F2 in one cycle of four, which frees its F3 slot five edges later, so the
-queue drains.
+into F2 in one cycle of four, which frees its F3 slot five edges later, so
+the queue drains.
 
 Walker
 ------
@@ -322,8 +334,12 @@ Walker
 The walker runs ``WALK_ENGINES`` walks. Each engine holds one walk and uses
 its own number as ``l2_req_id``. The engines share one L2 request flop and
 one L2 response flop. ``l2_rsp_ready`` is high whenever the walker is out of
-reset. An engine whose next request finds the request flop busy keeps it in
-its own registers, so a response never waits on ``l2_req_ready``.
+reset. Beside the request flop sits a 59-bit skid flop, which takes the
+request formed while the request flop waits for ``l2_req_ready``. That ready
+therefore steers only the request flop and the skid flop, and the engines
+issue from flops. An engine whose next request finds the skid flop full
+keeps it in its own registers, so a response never waits on
+``l2_req_ready``.
 
 A walk first looks up the process-table cache (``PTC_ENTRIES`` entries in
 flops, keyed by partition and process ID, replaced in turn). On a miss it
@@ -366,17 +382,20 @@ The sequencer in the control corner accepts one invalidation at a time.
 while ``wi_hold`` is high. On acceptance the sequencer sends the
 invalidation to the walker and places the bank commands.
 
-The walker takes the invalidation two edges after the sequencer sends it.
-At that edge it marks each walk in flight whose partition ID matches, and
-for process and address invalidations whose process ID matches too. A walk
-whose result is finished but not yet sent to the back end counts as in
-flight. At the same edge a process, partition or all-invalidation clears
-the matching process-table cache entries, and the walk cache starts its own
-part. A marked walk installs nothing that it has read. If a read of it is
-outstanding, it waits for that response and drops it, and then restarts at
-the process-table cache lookup. ``wi_hold`` is high from the first such
-restart until every restarted walk has sent its result, and since it holds
-``inv_ready`` low, a walk is restarted at most once.
+The walker captures ``wi_valid`` and its own ``wi_ready`` in boundary flops
+and takes the invalidation one edge after their handshake, at edge W+1 for a
+handshake at edge W. At that edge it marks each walk in flight whose
+partition ID matches, and for process and address invalidations whose
+process ID matches too. A walk whose result is finished but not yet
+transferred to the back end counts as in flight, and a result of a marked
+walk that waits on ``wd_valid`` is withdrawn at W+1. At the same edge a
+process, partition or all-invalidation clears the matching process-table
+cache entries, and the walk cache starts its own part. A marked walk
+installs nothing that it has read. If a read of it is outstanding, it waits
+for that response and drops it, and then restarts at the process-table cache
+lookup. ``wi_hold`` is high from the first such restart until every
+restarted walk has sent its result, and since it holds ``inv_ready`` low, a
+walk is restarted at most once.
 
 Until the walk cache has finished an invalidation, a walk-cache hit on an
 entry that the invalidation covers is treated as a miss. An address
@@ -387,10 +406,11 @@ Process and partition invalidations visit the 64 sets of each macro, and an
 all-invalidation clears every valid bit at once. ``wi_done`` pulses when the
 walk cache has finished and every marked walk has restarted.
 
-The back end places the bank commands after every walk result that it
-captures up to the third edge after the one that sent the invalidation to
-the walker, which are the results that the walker sent before it took the
-invalidation.
+The back end holds ``wd_ready`` low from the acceptance through the cycle of
+the handshake W, so the earliest result that it can take is taken at W+2,
+after the walker has marked its walks and withdrawn a covered result. It
+places the bank commands after every walk result that it took before the
+acceptance and ahead of every later one.
 
 .. list-table:: Bank commands of an invalidation
    :header-rows: 1
@@ -453,10 +473,11 @@ A transfer crosses to ``clk`` as a request held until it is answered.
    raises ``bvalid`` or ``rvalid``.
 #. The register file clears its acknowledge when it sees the request low.
 
-A transfer takes three ``axi_clk`` cycles from one handshake to the next. A
-write of ``PTCR_LO`` or ``PTCR_HI`` reaches the walker's registered copy one
-edge later, and the walker clears the process-table cache when that copy
-changes, before any walk that starts after the write response.
+A transfer takes three ``axi_clk`` cycles from one handshake to the next. The
+walker keeps a registered copy of ``PTCR`` and clears the process-table
+cache two edges after a write changes bits 55:12 or 4:0, before any walk
+that starts after the write response. A write that changes only other bits
+leaves the cache as it is.
 
 Resets
 ------
@@ -479,7 +500,7 @@ contents are kept, and all of them sit behind valid flops.
      - the TLB, walk cache, process-table cache, every queue and walk, the registers and counters, the core side of the AXI exchange; an invalidation in progress gets no ``inv_done``
      - the AXI4-Lite slave, which answers with SLVERR and keeps its readies low while the core is in reset
    * - ``axi_rst_n`` alone
-     - the AXI4-Lite slave and its request; a transfer accepted before the reset takes effect gets no response, and a write among them may or may not have been performed
+     - the AXI4-Lite slave and its request; a transfer accepted before the reset takes effect gets no response, and a write among them may or may not have been performed (a write counts as accepted at the first of its two handshakes)
      - translation, with its registers and configuration
    * - both
      - each domain as above; the exchange is cleared from both ends, and the slave's readies stay low until both are out of reset
@@ -503,26 +524,30 @@ that stage's setup window, and the same counting holds for the release.
      - synchronizer, second stage
      - ``lk0_req_ready``, ``lk1_req_ready`` and ``inv_ready`` are loaded low at edge 3; the AXI slave samples this stage on its next edge
    * - 3
-     - top distribution flops, and the partitions' reset flops at the top
+     - top distribution flops, the partitions' reset flops at the top, first register-file stage
      - the top's logic loads its reset values at edge 4; ``l2_rsp_ready`` is loaded low at edge 4
    * - 4
-     - partition input flops, register-file distribution flop
+     - partition input flops, second register-file stage
      - partitions and register file load their reset values at edge 5
 
 Each ready therefore falls one edge before the logic behind it enters reset,
 so no port takes a transfer while that logic is in reset. At release the top
 runs from edge 4, the partitions and the register file from edge 5. The
-lookup and invalidation readies rise at edge 4 and ``l2_rsp_ready`` at edge
-4, so a transfer at edge 5 is the first. The register file takes its reset
-one flop later than the rest of the top because the AXI slave samples the
-synchronizer only on ``axi_clk`` edges. Its readies fall at the first
-``axi_clk`` edge after edge 2, which is edge 3 or 4, and so before the
-register file enters reset at edge 5.
+lookup and invalidation readies take their region's reset copy as well as
+the synchronizer's second stage, so they rise at edge 4, as does
+``l2_rsp_ready``, and a transfer at edge 5 is the first. The register file
+takes its reset one flop later than the rest of the top because the AXI
+slave samples the synchronizer only on ``axi_clk`` edges. Its readies fall
+at the first ``axi_clk`` edge after edge 2, which is edge 3 or 4, and so
+before the register file enters reset at edge 5. They also take the
+register file's second stage, so at release they rise at the first
+``axi_clk`` edge after edge 4, which is edge 5 or 6.
 
 The AXI reset uses the same structure on ``axi_clk``: two synchronizer
 flops and one distribution flop. The slave's readies are loaded low at
 ``axi_clk`` edge 3 and the slave loads its reset values at edge 4. At
-release the slave runs from edge 4.
+release the slave runs from edge 4, and its readies rise at edge 4 unless
+the core is still in reset.
 
 The minimum length of each reset follows from what it must clear.
 
@@ -572,7 +597,7 @@ The testbench must observe the following.
 Floorplan
 ---------
 
-The die is about 430 by 214 um (2.0 to 1). The banks form a 2 by 2 array
+The die is about 438 by 214 um (2.0 to 1). The banks form a 2 by 2 array
 between the front end on the west edge and the walker on the east edge.
 
 .. list-table:: Regions
@@ -607,13 +632,17 @@ between the front end on the west edge and the walker on the east edge.
      - 0 to 214
      - miss bus receivers, command bus drivers
    * - ``u_walker``, R0
-     - 362 to 428
-     - 2 to 181
+     - 362 to 432
+     - 2 to 180
      - walker
    * - control corner (top)
-     - 362 to 428
-     - 181 to 214
+     - 362 to 432
+     - 180 to 214
      - miss queue, invalidation sequencer, AXI4-Lite slave, registers, reset synchronizers
+   * - port strip (top)
+     - 432 to 438.5
+     - 0 to 214
+     - buffers of the L2 port
 
 The channels between partitions are 12 um: the central channel (y 101 to
 113), the vertical channel between the bank columns (x 178 to 190) and the
@@ -801,9 +830,9 @@ utilization::
    area = (cells x area_per_cell x 1.35 + macro_area) / 0.54
 
 The first estimate takes 0.11 um2 a cell. It is recomputed from the first
-synthesis, and the regions above move with it.
+synthesis, and the regions of `Floorplan`_ move with it.
 
-.. list-table:: First estimate
+.. list-table:: First estimate (corrected)
    :header-rows: 1
 
    * - Partition
@@ -825,10 +854,27 @@ synthesis, and the regions above move with it.
      - 11,813 um2
      - 66 x 179 um (11,814)
 
+.. list-table:: First synthesis
+   :header-rows: 1
+
+   * - Partition
+     - Cells
+     - Outline
+     - Placed utilization
+   * - bank
+     - 16,857
+     - 160 x 99 um, unchanged
+     - 
+   * - walker, four engines
+     - 22,071
+     - 70 x 178 um (12,460)
+     - 50.6%
+
 The bank's height is set by its macros (84 um) and the 15 um band along
-the channel, and its width follows. The top's 11,000 cells need about
-3,000 um2 at 54%, against 8,600 um2 in the front end, the back end and the
-control corner, which are sized for their wiring.
+the channel, and its width follows. The top's planned 11,000 cells needed
+about 3,000 um2 at 54%. Its 33,565 cells of the first synthesis need about
+9,200 um2, against 8,800 um2 in the front end, the back end and the control
+corner, which were sized for their wiring.
 
 Scan
 ----
