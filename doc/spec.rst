@@ -934,7 +934,7 @@ following.
    * - Run
      - Covers
    * - workload
-     - hits from both ports to different banks while the walker holds eight walks; prints ``FIGURE lookups_per_kcycle`` (at least 2,000) and ``FIGURE hit_latency_cycles`` (at most 8), and gives the activity for power
+     - hits from both ports to different banks while eight misses hold miss-queue entries and every walk engine is busy; prints ``FIGURE lookups_per_kcycle`` (at least 2,000) and ``FIGURE hit_latency_cycles`` (at most 8), and gives the activity for power
    * - lookups
      - hits and misses on both ports, arbitration, page sizes, permissions, R and C updates, faults
    * - collisions

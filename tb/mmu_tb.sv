@@ -1348,7 +1348,7 @@ module mmu_tb;
     end
     wait_idle();
 
-    // eight walks held at the L2
+    // eight misses held: every engine walks, the rest wait in the queue
     l2_freeze = 1'b1;
     for (int i = 0; i < 8; i++) send(i % 2, make_item(work_epn(100 + i, i % 4), pid, lpid, ACC_LOAD, 1'b0));
     repeat (60) @(posedge clk);
@@ -1384,8 +1384,8 @@ module mmu_tb;
             repeat (60) @(posedge clk);
             reg_read(REG_STATUS, status);
             $display("cycle %0d: STATUS %h during the window", cycle_now, status);
-            if (!status[1]) fail("STATUS shows no walk in flight while eight walks wait");
-            if (status[12:8] < 5'd8) fail($sformatf("STATUS shows %0d miss queue entries, eight walks wait", status[12:8]));
+            if (!status[1]) fail("STATUS shows no walk in flight while eight misses wait");
+            if (status[12:8] < 5'd8) fail($sformatf("STATUS shows %0d miss queue entries, eight misses wait", status[12:8]));
           end
         join_none
         repeat (WINDOW_CYCLES) @(posedge clk);
