@@ -4,7 +4,7 @@ CI_OUT = $(BUILD)/ci
 TB_FILES = tb/mmu_tb_ref.sv tb/mmu_tb_l2.sv tb/mmu_tb.sv
 RTL_REST = $(filter-out rtl/mmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
-.PHONY: ci-tools model-test bench ci-function ci-bank-place ci-early-bank ci-early-walker ci-early-top
+.PHONY: test ci-tools model-test bench ci-function ci-bank-place ci-early-bank ci-early-walker ci-early-top
 
 # tools the checks need; the EDA tools come with the machine image
 ci-tools:
@@ -40,3 +40,10 @@ ci-early-bank:
 
 ci-early-walker: walker-synth
 	signoff run signoff/mmu_walker.toml --early $(call block_dir,walker)/results/1_2_yosys.v --out $(CI_OUT)/mmu_walker_early
+
+ci-early-top: top-synth
+	signoff run signoff/mmu.toml --early $(BUILD)/flow/mmu/results/1_2_yosys.v --out $(CI_OUT)/mmu_early
+
+# the test command
+test:
+	scripts/run_tests.sh

@@ -67,6 +67,16 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - not run
      - 5014
      - `mmu_r5`_
+   * - mmu_r6
+     - top
+     - placement
+     - -21
+     - -68
+     - not judged
+     - 0
+     - not run
+     - 4158
+     - `mmu_r6`_
    * - bank_r1
      - bank
      - placement
@@ -133,6 +143,7 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _mmu_r3: mmu_r3.rst
 .. _mmu_r4: mmu_r4.rst
 .. _mmu_r5: mmu_r5.rst
+.. _mmu_r6: mmu_r6.rst
 .. _bank_r1: bank_r1.rst
 .. _bank_r2: bank_r2.rst
 .. _walker_r1: walker_r1.rst

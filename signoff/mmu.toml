@@ -2,8 +2,8 @@ include = "signoff/mmu.limits.toml"
 design = "designs/mmu.json"
 
 [vars]
-bank_views = "build/flow/mmu_bank/results"
-walker_views = "build/flow/mmu_walker/results"
+bank_views = "build/flow/mmu_bank/views"
+walker_views = "build/flow/mmu_walker/views"
 
 [files]
 synth = "build/flow/mmu/results/1_2_yosys.v"
@@ -21,14 +21,14 @@ sdc = ["constraints/mmu.sdc"]
 [[macro]]
 name = "mmu_bank"
 lef = "$bank_views/mmu_bank.lef"
-gds = "$bank_views/6_final.gds"
-lib = { slow = "$bank_views/mmu_bank_slow.lib", fast = "$bank_views/mmu_bank_fast.lib", typical = "$bank_views/mmu_bank_typ.lib" }
+gds = "$bank_views/mmu_bank.gds"
+lib = { slow = "$bank_views/mmu_bank_ss.lib", typical = "$bank_views/mmu_bank_tt.lib", fast = "$bank_views/mmu_bank_ff.lib" }
 
 [[macro]]
 name = "mmu_walker"
 lef = "$walker_views/mmu_walker.lef"
-gds = "$walker_views/6_final.gds"
-lib = { slow = "$walker_views/mmu_walker_slow.lib", fast = "$walker_views/mmu_walker_fast.lib", typical = "$walker_views/mmu_walker_typ.lib" }
+gds = "$walker_views/mmu_walker.gds"
+lib = { slow = "$walker_views/mmu_walker_ss.lib", typical = "$walker_views/mmu_walker_tt.lib", fast = "$walker_views/mmu_walker_ff.lib" }
 
 [[macro]]
 name = "fakeram_256x128"

@@ -6,16 +6,34 @@ source $::env(SCRIPTS_DIR)/read_liberty.tcl
 set stage [expr {[info exists ::env(STAGE)] ? $::env(STAGE) : "3_place"}]
 read_db $::env(RESULTS_DIR)/$stage.odb
 
+# parasitics: placement estimates with the tree's M5 wires after the tree,
+# global routes after global routing, extraction once detailed routed
+proc stage_parasitics {stage} {
+  if {[string match 4* $stage]} {
+    set_wire_rc -clock -layer M5
+  }
+  if {[string match 5_1* $stage]} {
+    estimate_parasitics -global_routing
+  } elseif {[string index $stage 0] >= 5} {
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(RCX_RULES)
+  } else {
+    estimate_parasitics -placement
+  }
+}
+
 # after the tree the port budgets count from the registers' mean arrival,
-# which needs the wires estimated before the constraints are read
+# which needs the parasitics before the constraints are read, and the
+# constraints' loads need them again after
 set ::env(SDC_MODE) func
 source $::env(PLATFORM_DIR)/setRC.tcl
 if {[string index $stage 0] >= 4} {
   set ::clock_tree_built 1
-  estimate_parasitics -placement
+  set_propagated_clock [all_clocks]
+  stage_parasitics $stage
 }
 source $::env(BLOCK_SDC)
-estimate_parasitics -placement
+stage_parasitics $stage
 
 # size
 set block [ord::get_db_block]
@@ -62,6 +80,20 @@ if {[string index $stage 0] >= 4} {
   report_checks -path_delay min -scenes fast -fields {slew capacitance fanout} -digits 1
   report_clock_skew -setup -scenes slow
   report_clock_latency -scenes slow
+
+  # arrivals midway between early and late, flops apart from macros
+  set macros [::clock_arrival::macros]
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set kind [expr {[get_property [get_cells -of_objects $pin] ref_name] in $macros ? "macro" : "flop"}]
+    dict for {corner time} $corners {
+      dict lappend arrivals $kind,$corner [expr {$time * 1e12}]
+    }
+  }
+  dict for {key times} $arrivals {
+    puts [format "clock arrival %-11s %4d pins, %.1f to %.1f ps, mean %.1f ps" $key [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times] [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]]
+  }
+  set slews [lmap pin [sta::all_registers -clock_pins] {get_property $pin slew_max}]
+  puts [format "clock pin slew at most %.1f ps at the slow corner" [tcl::mathfunc::max {*}$slews]]
 }
 set internal [lindex [find_timing_paths -path_delay max -from [all_registers] -to [all_registers] -group_path_count 1] 0]
 if {$internal ne ""} {

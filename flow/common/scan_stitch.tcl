@@ -17,8 +17,9 @@ proc scan_port_net {block name} {
   return $net
 }
 
-# the net behind an input port, past the port buffer if there is one
-proc scan_input_net {block name} {
+# the net behind an input port's buffer; the flow buffers only ports that
+# had loads, so a scan input gets its buffer here, beside its pin
+proc scan_input_net {block name buffer_master} {
   set net [scan_port_net $block $name]
   set loads [$net getITerms]
   if {[llength $loads] == 1} {
@@ -27,7 +28,17 @@ proc scan_input_net {block name} {
       return [[$inst findITerm Y] getNet]
     }
   }
-  return $net
+  if {[llength $loads]} {
+    error "$name already has loads other than a buffer"
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_[regsub -all {\D} $name {}]"]
+  set buffered [odb::dbNet_create $block "${name}_buffered"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $buffered
+  lassign [[$block findBTerm $name] getFirstPinLocation] found x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  return $buffered
 }
 
 set flops {}
@@ -55,7 +66,7 @@ regexp {_ASAP7_75t_([A-Z]+)$} [[[lindex $flops 0] getMaster] getName] -> vt
 set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt]
 for {set chain 0} {$chain < $chains} {incr chain} {
   set members [lrange $flops [expr {$chain * $length}] [expr {($chain + 1) * $length - 1}]]
-  set previous [scan_input_net $block "scan_in\[$chain\]"]
+  set previous [scan_input_net $block "scan_in\[$chain\]" $buffer_master]
   foreach flop $members {
     [$flop findITerm SI] connect $previous
     set previous [[$flop findITerm QN] getNet]
@@ -86,5 +97,5 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 }
 
 # supply pins of the cells added since the grid was built: port buffers,
-# placement buffers and the chain drivers
+# placement buffers, the scan input buffers and the chain drivers
 global_connect

@@ -12,9 +12,14 @@ export MMU_SDC = constraints/mmu.sdc
 export SDC_MODE = merged
 export ABC_CLOCK_PERIOD_IN_PS = 1111
 
-# partition abstracts
+# partition abstracts; until the partitions have views, synthesis reads their port lists alone as
+# black boxes, which serves the early checks but no later stage
+ifneq ($(wildcard $(MMU_BANK_LIB_SLOW)),)
 export ADDITIONAL_LEFS = $(MMU_BANK_LEF) $(MMU_WALKER_LEF)
 export ADDITIONAL_LIBS = $(MMU_BANK_LIB_SLOW) $(MMU_WALKER_LIB_SLOW)
+else
+export VERILOG_FILES += $(MMU_PORT_STUBS)
+endif
 
 # corners
 export CORNER = WC

@@ -28,7 +28,7 @@ utl::info FLW 920 [format "Added %d axi_clk root buffers, mean register arrival 
 
 # Partitions: a branch of their own from the clk port, ahead of the root delay. It runs down the
 # vertical channel to the crossing of the channels, then along the central channel to a buffer
-# between each pair of facing bank clock pins, and on to the walker's pin.
+# between each pair of facing bank clock pins, and to a buffer halfway to the walker's pin.
 proc clock_buffer {name cell x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -61,7 +61,7 @@ set trunk [clock_buffer clkbuf_partitions BUFx12f_ASAP7_75t_L $port_x [expr {$po
 set centre [clock_buffer clkbuf_partitions_centre BUFx12f_ASAP7_75t_L $port_x $centre_y $trunk]
 set west [clock_buffer clkbuf_partitions_west BUFx8_ASAP7_75t_L $west_x $centre_y $centre]
 set east [clock_buffer clkbuf_partitions_east BUFx8_ASAP7_75t_L $east_x $centre_y $centre]
-set walker [clock_buffer clkbuf_partitions_walker BUFx8_ASAP7_75t_L [expr {$walker_x - 4.0}] $walker_y $east]
+set walker [clock_buffer clkbuf_partitions_walker BUFx16f_ASAP7_75t_L [expr {($port_x + $walker_x) / 2.0}] $centre_y $centre]
 foreach inst {u_bank0 u_bank2} {
   [[$block findInst $inst] findITerm clk] connect $west
 }

@@ -31,17 +31,19 @@ proc mmu_plan {} {
   dict set plan channel $channel
   dict set plan margin $margin
 
-  # everything sits on the site and row grid of the core
+  # Everything sits on the site and row grid of the core. Channels round down, since 12 um is
+  # their limit.
   set sx [dict get $plan site]
   set sy [dict get $plan row]
-  proc snap {value step} { expr {ceil($value / $step - 1e-6) * $step} }
+  proc snap_up {value step} { expr {ceil($value / $step - 1e-6) * $step} }
+  proc snap_down {value step} { expr {floor($value / $step + 1e-6) * $step} }
 
-  set col0 [snap $front_end $sx]
-  set col1 [snap [expr {$col0 + $bank_w + $channel}] $sx]
+  set col0 [snap_up $front_end $sx]
+  set col1 [snap_down [expr {$col0 + $bank_w + $channel}] $sx]
   set back [expr {$col1 + $bank_w}]
-  set walker_x [snap [expr {$back + $back_end}] $sx]
-  set row0 [expr {$margin + [snap [expr {$edge - $margin}] $sy]}]
-  set row1 [expr {$margin + [snap [expr {$row0 + $bank_h + $channel - $margin}] $sy]}]
+  set walker_x [snap_down [expr {$back + $back_end}] $sx]
+  set row0 [expr {$margin + [snap_up [expr {$edge - $margin}] $sy]}]
+  set row1 [expr {$margin + [snap_down [expr {$row0 + $bank_h + $channel - $margin}] $sy]}]
 
   set die_w [expr {$walker_x + $walker_w + $port_strip}]
   set die_h [expr {$row1 + $bank_h + $edge}]

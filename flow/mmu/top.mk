@@ -5,28 +5,36 @@ MMU_WORK := build/flow/mmu
 MMU_RESULTS := $(MMU_WORK)/results
 
 # partition abstracts, from the partitions' own flows
-MMU_BANK_VIEWS ?= build/flow/mmu_bank/results
-MMU_WALKER_VIEWS ?= build/flow/mmu_walker/results
+MMU_BANK_VIEWS ?= build/flow/mmu_bank/views
+MMU_WALKER_VIEWS ?= build/flow/mmu_walker/views
 MMU_VIEW_VARS = \
   MMU_BANK_LEF=$(MMU_BANK_VIEWS)/mmu_bank.lef \
-  MMU_BANK_LIB_SLOW=$(MMU_BANK_VIEWS)/mmu_bank_slow.lib \
-  MMU_BANK_LIB_FAST=$(MMU_BANK_VIEWS)/mmu_bank_fast.lib \
+  MMU_BANK_LIB_SLOW=$(MMU_BANK_VIEWS)/mmu_bank_ss.lib \
+  MMU_BANK_LIB_FAST=$(MMU_BANK_VIEWS)/mmu_bank_ff.lib \
   MMU_WALKER_LEF=$(MMU_WALKER_VIEWS)/mmu_walker.lef \
-  MMU_WALKER_LIB_SLOW=$(MMU_WALKER_VIEWS)/mmu_walker_slow.lib \
-  MMU_WALKER_LIB_FAST=$(MMU_WALKER_VIEWS)/mmu_walker_fast.lib
+  MMU_WALKER_LIB_SLOW=$(MMU_WALKER_VIEWS)/mmu_walker_ss.lib \
+  MMU_WALKER_LIB_FAST=$(MMU_WALKER_VIEWS)/mmu_walker_ff.lib
 
 # DFFHQx4 has no scan twin, so it is kept out beside the platform's own list
 MMU_DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
 
+# port lists of the partitions, for synthesis before their views exist
+MMU_PORT_STUBS = $(MMU_WORK)/stubs/mmu_bank.sv $(MMU_WORK)/stubs/mmu_walker.sv
+$(MMU_WORK)/stubs/%.sv: rtl/%.sv
+	mkdir -p $(@D)
+	sed -n '1,/^);/p' $< > $@
+	echo endmodule >> $@
+
 MMU_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=flow/mmu/config.mk WORK_HOME=$(MMU_WORK) RESULTS_DIR=$(MMU_RESULTS) \
   LOG_DIR=$(MMU_WORK)/logs REPORTS_DIR=$(MMU_WORK)/reports OBJECTS_DIR=$(MMU_WORK)/objects NUM_CORES=$(NUM_CORES) \
-  DONT_USE_CELLS='$(MMU_DONT_USE)' $(MMU_VIEW_VARS)
+  DONT_USE_CELLS='$(MMU_DONT_USE)' MMU_PORT_STUBS='$(MMU_PORT_STUBS)' $(MMU_VIEW_VARS)
 
 .PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early top-picture top-clean
 
-top-synth:
-	$(MMU_ORFS) synth
+# without the partitions' views, synthesis stops at the netlist, which the early checks take
+top-synth: $(MMU_PORT_STUBS)
+	$(MMU_ORFS) $(if $(wildcard $(MMU_BANK_VIEWS)/mmu_bank_ss.lib),synth,$(MMU_RESULTS)/1_2_yosys.v)
 
 # The flow does not see its hook scripts as inputs, so a newer script drops the stages it affects.
 MMU_FLOORPLAN_TCL = flow/mmu/plan.tcl flow/mmu/die.tcl flow/mmu/floorplan.tcl flow/mmu/pdn.tcl flow/mmu/setup.tcl
@@ -55,7 +63,7 @@ top-final: top-route
 	$(MMU_ORFS) finish
 
 # early sign-off of the top on its placed database, else on its synthesized netlist
-top-early:
+top-early: $(if $(wildcard $(MMU_RESULTS)/3_place.odb),,top-synth)
 	@if [ -f $(MMU_RESULTS)/3_place.odb ]; then \
 	  signoff run signoff/mmu.toml --early $(MMU_RESULTS)/3_place.odb; \
 	else \

@@ -6,6 +6,9 @@ export BLOCK_DIR = $(PROJECT_DIR)/flow/mmu_bank
 export ADDITIONAL_LEFS = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
 export ADDITIONAL_LIBS = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 
+# the platform ships no layout of the SRAM, so its cell stays empty in the GDS
+export GDS_ALLOW_EMPTY = fakeram_256x128
+
 # synthesis
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
@@ -20,6 +23,21 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 
-# clock tree
+# clock tree: 280 ps from the clock pin to the flops at SS; the routed and
+# extracted tree came out 9 to 13 ps faster than its placement estimate, so
+# the root delay aims 13 ps higher; each SRAM has its own buffer on a net two
+# levels above the leaf nets, so it is clocked one buffer stage before the
+# flops, which gives its inputs hold margin
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
+export CTS_CLUSTER_SIZE = 20
+export CTS_CLUSTER_DIAMETER = 20
 export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
+export CLOCK_INSERTION_PS = 293
+export CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export MACRO_CLOCK_LEVEL = 3
+export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+
+# hold margin: extraction took 5 to 7 ps from the global route's hold slack,
+# and the top times the bank's hold paths about 5 ps worse than the bank
+# alone
+export HOLD_SLACK_MARGIN = 13

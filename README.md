@@ -12,7 +12,7 @@ steers requests to the banks, queues misses and sequences invalidations.
 
 The design is **not signed off**. Every level is synthesized at full size
 and placed, and the bank is routed to GDS. The open items are listed in
-`signoff/pending` and `tb/pending`, and the next steps in
+`signoff/pending`, and the next steps in
 [Status](#status).
 
 ## Targets and results
@@ -26,7 +26,7 @@ the kit's typical-only SRAM models.
 | Target | Limit | Result | Run |
 |---|---|---|---|
 | Core clock | 1.111 ns | bank +39 ps, walker +68 ps, top +89 ps placed WNS | `bank_r1`, `walker_r3`, `mmu_r4` |
-| Lookups per 1,000 cycles | at least 2,000 | 2,000, bench run fails (see `tb/pending`) | bench `test=workload` |
+| Lookups per 1,000 cycles | at least 2,000 | 2,000, all ten bench runs pass | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
 | SLVT share | at most 32% | top 18.5%, bank 16.3%, walker 19.7%, all 17.5% (placed) | `make checks-slvt` |
 | Scan chains | at most 1,000 flops | bank 4 of 713, walker 6 of 537; top chains not stitched | `make checks-scan` |
@@ -84,10 +84,9 @@ early sign-off of every level. It prints `N passed, N failed`.
 
 ## Status
 
-Open, in the order they will be worked: the bench runs that fail on the
-reset edges and on the hit-latency count (`tb/pending`), mutants and
-coverage once the bench passes, the top's own scan chains, the clock trees
-of the walker and the top to the arrival windows, routing of the walker and
-the top, the views of the partitions, flat timing across the hierarchy and
-the bank-boundary rebudget, IR drop, and a full `signoff run` at every
-level.
+Open, in the order they will be worked: directed tests for the 15 of 30
+mutants that survive (bar 85%), coverage, the top's own scan chains, the
+clock trees of the walker and the top to the arrival windows, routing of the
+walker and the top, the views of the partitions, flat timing across the
+hierarchy and the bank-boundary rebudget, IR drop, and a full `signoff run`
+at every level.
