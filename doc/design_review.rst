@@ -4,7 +4,8 @@ Design review
 Each row is a failing case shown against the specification, by two reviews against
 the requirements and by the two Murphi models of :doc:`spec` (section
 Protocol models), with what the design does about it and the test or run that
-covers it. Testbench runs are named as in :doc:`spec`, section Verification.
+covers it. Bench runs are named by their ``+test`` argument, as listed in
+:doc:`spec`, section Verification.
 
 Architecture review
 -------------------
@@ -20,35 +21,35 @@ Architecture review
    * - One port hits every cycle while a walk with four joined misses ends in an idle bank. Five results reach the four-entry return queue and one is lost.
      - serious
      - Four return credits for each port, and no lookup of the port enters F2 in one cycle of four while its return queue is not empty.
-     - testbench run collisions
+     - bench run stress (one port hitting in every cycle while four joined misses on a new page of bank 3 end together)
    * - ``l2_rsp_ready`` followed ``l2_req_ready``, so an L2 whose request ready waits for its responses to be taken stops both sides.
      - serious
      - ``l2_rsp_ready`` is high whenever the walker is out of reset, and an engine keeps its next request while the request flop is busy.
-     - testbench run l2
+     - bench runs stress (long bursts of request ready low with responses waiting) and random
    * - After a core reset a new walk reuses an identifier and takes a response to a read from before the reset.
      - serious
      - The L2 side abandons the block's requests while ``rst_n`` is asserted, responses with no walk outstanding are dropped, and an invalidation cut by the reset gets no ``inv_done``.
-     - testbench runs resets and l2
+     - bench runs resets, both seeds (core resets in mid-traffic with an invalidation in flight and responses that no request owns)
    * - The AXI4-Lite port accepted transfers while the register file was in reset.
      - serious
      - The readies stay low while the core is in reset, and only a transfer accepted before it began gets SLVERR.
-     - testbench runs resets and registers
+     - bench runs axi_sweep (each reset in each cycle of a register write and read) and resets
    * - A stream of address invalidations from another partition restarted every walk, for about 20,000 cycles.
      - serious
      - A walk is marked only when its partition ID matches, and for process and address invalidations its process ID too.
-     - testbench run invalidations
+     - bench run invalidate (address invalidations of partition 1 beside walks of partition 2, each walk bounded to 1,500 cycles)
    * - A load joined a store's walk on a copy-on-write page and got a permission fault, and a store that joined a load's walk got C clear.
      - serious
      - A miss joins only when page, process ID, partition ID, access type and privilege all match.
-     - testbench run collisions
+     - bench run directed (joined and separate misses)
    * - With eight walks queued, a 16-entry miss queue left credits for 1.33 lookups a cycle even when every lookup hit.
      - serious
      - A 24-entry queue with six entries reserved for each port.
-     - testbench run workload (``lookups_per_kcycle`` at least 2,000)
+     - bench run workload (hits from both ports while eight misses wait, printed as ``FIGURE lookups_per_kcycle``)
    * - One walk-cache probe read one set for every level, so a 16 MB region competed for four ways.
      - minor
      - Two macros read at different addresses, each 64 sets of two ways, with installs as a read before the write.
-     - testbench run lookups (a second walk in a warmed region reads only its leaf)
+     - not covered yet
    * - With a 250 ps cap on the top's registers and 400 to 450 ps in the banks, flat skew was 130 to 200 ps while both levels met their own budgets.
      - serious
      - One arrival window for every register of both levels and both clocks, 450 ps plus or minus 50, with partition pins at most 170 ps and trees of 280 ps plus or minus 20.
@@ -64,7 +65,7 @@ Architecture review
    * - Address invalidations did not reach the walk cache.
      - serious
      - An address invalidation removes walk-cache entries for the page as well.
-     - testbench run invalidations (a remapped leaf table, then a walk that must read the new upper-level entry)
+     - bench runs invalidate (a leaf table flipped under a cached directory, then 2 MB and 1 GB address invalidations) and directed (2 MB and 4 KB leaf tables remapped, then an address invalidation)
    * - The walker's next-level step was estimated at 1,000 to 1,060 ps at SS with the engine select in its cycle.
      - risk
      - The engine context is selected by ``l2_rsp_id`` on the edge that captures the response, and the step may use LVT and SLVT cells within the 32% share.
@@ -84,23 +85,23 @@ Second review
    * - No invalidation cleared the process-table cache, so a changed root stayed in use.
      - serious
      - Process, partition and all-invalidations clear the matching entries, and a change of ``PTCR`` clears them all.
-     - testbench runs invalidations and registers, protocol model
+     - make model, bench run directed (process-table root change and a process invalidation)
    * - A walk that started during an invalidation used a walk-cache entry about to be removed and filled a set that the sweep had passed.
      - serious
      - A walk-cache hit that the invalidation covers is a miss until the walk cache has finished.
-     - testbench run invalidations, protocol model
+     - make model, bench run invalidate (lookups starting in each cycle around an invalidation over a flipped leaf table)
    * - A stream of address invalidations restarted one walk forever.
      - serious
      - ``inv_ready`` stays low while a walk restarted by an invalidation has not completed, so a walk restarts at most once.
-     - testbench run invalidations, protocol model
+     - make model, bench run invalidate (address invalidations of the walking process beside its walks, each bounded to 3,000 cycles)
    * - An address invalidation of a large page left walk-cache entries for smaller regions inside it.
      - serious
      - Every walk-cache entry whose range overlaps the page is removed.
-     - testbench run invalidations (2 MB and 1 GB invalidations over cached entries of smaller regions)
+     - bench run invalidate (1 GB address invalidations over a cached directory of a 2 MB region whose leaf table was flipped)
    * - Misses between a bank and the queue were counted neither as lookups nor as entries, so the queue could overflow.
      - serious
      - The front end keeps entry credits, taken at F2 and returned by a hit at F3 or by a miss when its entry frees.
-     - testbench runs collisions and workload
+     - bench runs stress (both ports missing on new pages in every cycle with a slow L2) and workload (eight misses held while both ports hit)
 
 Protocol models
 ---------------
@@ -116,32 +117,32 @@ Protocol models
    * - A miss joins a walk whose result the back end took before the invalidation. Its respond goes behind the invalidation and returns the old translation after ``inv_done``.
      - serious
      - A walk is open for joining only until its result is taken.
-     - protocol model, testbench run invalidations
+     - make model
    * - A walk finished from old entries is taken after the invalidation was accepted, and its fill lands behind the invalidation.
      - serious
      - A finished walk whose result has not been sent counts as in flight and is marked.
-     - protocol model, testbench run invalidations
+     - make model, bench run invalidate (lookups starting in each cycle around an invalidation over a flipped leaf table)
    * - A walk marked while a read is outstanding restarts at once, sends a read under the same identifier and takes the old response as its answer.
      - serious
      - A marked walk waits for its outstanding response and drops it before it restarts.
-     - protocol model, testbench run invalidations with long L2 latency
+     - make model, bench run invalidate (walks marked by invalidation streams with L2 latency up to 30 cycles, and the L2 model rejecting an identifier reused while outstanding)
    * - A walk that restarts after a process invalidation hits the old process-table cache entry when the entry is cleared later than the marking.
      - serious
      - Matching process-table cache entries are cleared on the edge that marks the walks.
-     - protocol model, testbench run invalidations
+     - make model
    * - A walk result sent before the invalidation waits in a return queue behind hits and leaves after ``inv_done``.
      - serious
      - ``inv_done`` waits for the results that were in the return queues when the banks finished.
-     - protocol model, testbench run invalidations with one port hitting every cycle
+     - make model
    * - A lookup reads the valid bits in B1 just after an ``INV_SET`` slot, hits the old entry and reaches F3 five edges after the slot, after an ``inv_done`` counted two cycles from the credit.
      - serious
      - The sequencer counts a bank finished three cycles after its last invalidation credit.
-     - bank model, testbench run invalidations (a lookup of the page in each cycle around the invalidation)
+     - make model
    * - ``FILL1`` takes a slot before its ``FILL0`` has chosen the way.
      - serious
      - ``FILL1`` waits for the cycle that starts at its ``FILL0``'s B3 edge.
-     - bank model, testbench run collisions
+     - make model, bench runs directed and random (every fill, with later hits checked against the reference walk)
    * - With the sweep rule switched off, no stale response follows ``inv_done``.
      - none
      - The rule is kept to shorten the window in which a sweep serves covered entries, not for the guarantee.
-     - bank model
+     - make model

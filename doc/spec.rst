@@ -933,20 +933,26 @@ following.
 
    * - Run
      - Covers
-   * - workload
-     - hits from both ports to different banks while eight misses hold miss-queue entries and every walk engine is busy; prints ``FIGURE lookups_per_kcycle`` (at least 2,000) and ``FIGURE hit_latency_cycles`` (at most 8), and gives the activity for power
-   * - lookups
-     - hits and misses on both ports, arbitration, page sizes, permissions, R and C updates, faults
-   * - collisions
-     - joins, loads and stores and user and supervisor accesses missing together on one page, walk results meeting hits at F3, full return queues
-   * - l2
-     - out-of-order responses, long request backpressure, failed swaps, ``l2_rsp_err``, responses with no walk outstanding
-   * - invalidations
-     - every kind and size during traffic, remapped leaf tables and directories, streams from another partition, restarted walks, the cases of the models below
-   * - resets
-     - each reset alone in mid-traffic and both together, at the minimum length, from random states and in each cycle of an AXI transfer, with an access in the first cycle after each
-   * - registers
-     - every register, SLVERR, counters, ``PTCR`` changes
+   * - ``+test=workload``
+     - hits from both ports to their own banks while eight misses hold miss-queue entries, printing ``FIGURE lookups_per_kcycle`` (at least 2,000) and ``FIGURE hit_latency_cycles`` (at most 8), then mixed traffic for power activity and a counter check
+   * - ``+test=directed``
+     - the script that the reference model writes: register reset values and map, byte strobes, SLVERR, page sizes, R and C updates, permissions, faults, L2 read and swap errors, joined and separate misses, walk and counter enables, remapped tables under every kind of invalidation, ``PTCR`` changes
+   * - ``+test=random +seed=1``
+     - random lookups and invalidations on both ports with walks paused through ``CONTROL``, out-of-order L2 responses, long request backpressure, errors, failed swaps and responses with no walk outstanding, then a counter check
+   * - ``+test=random +seed=4 +verilator+rand+reset+2``
+     - the same with another seed and every flop starting from a random value
+   * - ``+test=resets +seed=2``
+     - each reset alone and both together at the minimum length in mid-traffic, with a register write and an invalidation in flight and an access in the first cycle after
+   * - ``+test=resets +seed=5 +verilator+rand+reset+2``
+     - the same with another seed, starting from random states
+   * - ``+test=axi_sweep``
+     - each kind of reset in each cycle of a register write and read, and SLVERR for a transfer taken before a core reset
+   * - ``+test=invalidate``
+     - invalidation streams beside walks of another partition and of the same process, a leaf table flipped under a cached directory with lookups in each cycle around every kind of invalidation, then traffic with invalidations
+   * - ``+test=stress +seed=3``
+     - both ports missing on new pages in every cycle against a slow L2, one port hitting in every cycle while joined misses end together, and long bursts of request ready low
+   * - ``+test=ports``
+     - fixed hit latency and order without contention, and the fetch port winning one bank conflict in three
 
 Coverage must reach 90% of lines and branches, and the testbench must catch
 the mutants that sign-off draws. Parity and multiple-hit handling cannot be
