@@ -71,7 +71,9 @@ The test command is `make test`, which `.ci/run` calls. It checks the tools,
 runs the reference model's tests, the lock, the design description, the
 bench and mutants through `signoff`, takes the bank through global
 placement with its constraint, macro, supply and plan checks, and runs the
-early sign-off of every level. It prints `N passed, N failed`.
+early sign-off of every level. It prints `N passed, N failed`. On a clean
+checkout it took 23 minutes on 15 cores, most of it the mutants and the
+bank's placement.
 
 | Command | What it does |
 |---|---|
