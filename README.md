@@ -11,7 +11,8 @@ steers requests to the banks, queues misses and sequences invalidations.
 <img src="runs/mmu_3_place.png" width="640" alt="placed top level: four banks, walker at the east, control corner above it">
 
 The design is **not signed off**. Every level is synthesized at full size
-and placed, and the bank is routed to GDS. The open items are listed in
+and placed, and the bank is routed to GDS and has passed every sign-off
+check that was run on it but one (an unread `test_mode` input). The open items are listed in
 `signoff/pending`, and the next steps in
 [Status](#status).
 
@@ -25,15 +26,18 @@ the kit's typical-only SRAM models.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock | 1.111 ns | bank +39 ps, walker +68 ps, top +89 ps placed WNS | `bank_r1`, `walker_r3`, `mmu_r4` |
-| Lookups per 1,000 cycles | at least 2,000 | 2,000, all ten bench runs pass | bench `test=workload` |
+| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank routed +59 ps (sign-off); walker placed +80 ps; top placed +89 ps on provisional views, -21 ps with the bank's own view | `bank_r5`, `walker_r3`, `mmu_r4`, `mmu_r6` |
+| Hold at FF | slack at least 0 | bank routed +11 ps (sign-off); walker and top not built | `bank_r5` |
+| Bank tree from its clock pin | 280 ps plus or minus 20 | 266 to 288 ps at SS, skew 23 ps | `bank_r5` |
+| Flat insertion delay, skew | 595 ps, 100 ps | not measured: no tree at the top yet | |
+| Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
 | SLVT share | at most 32% | top 18.5%, bank 16.3%, walker 19.7%, all 17.5% (placed) | `make checks-slvt` |
-| Scan chains | at most 1,000 flops | bank 4 of 713, walker 6 of 537; top chains not stitched | `make checks-scan` |
-| Partition utilization | 54% | bank 51.6% placed | `bank_r1` |
+| Scan chains | at most 1,000 flops | bank 4 of 713, walker 6 of 537 shift; the top's own chains are not stitched | `make checks-scan` |
+| Partition utilization | 54% | bank 53.1% routed, walker 50.6% placed | `bank_r5`, `walker_r3` |
 | Channels | at most 12 um | 12.03 to 12.26 um, over | `make checks-floorplan` |
-| Insertion delay, skew | 595 ps, 100 ps | not measured, no clock tree at the top | |
-| Static IR drop | 3% | not measured | |
+| Static IR drop, bank | 1.0% a rail | 0.53% VDD, 0.27% VSS (flow estimate, not sign-off) | `bank_r6` |
+| DRC, LVS, bank | clean | 0 violations, LVS pass | `bank_r5` |
 | Cells | about 109,000 | 123,064 after synthesis (top 33,565, bank 16,857 x 4, walker 22,071) | first synthesis |
 
 ## Layout of the repository
