@@ -77,6 +77,36 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - not run
      - 4158
      - `mmu_r6`_
+   * - mmu_r7
+     - top
+     - placement
+     - -169
+     - -5951
+     - not judged
+     - not run
+     - not run
+     - 
+     - `mmu_r7`_
+   * - mmu_r8
+     - top
+     - placement
+     - -163
+     - -902
+     - not judged
+     - not run
+     - not run
+     - 
+     - `mmu_r7`_
+   * - mmu_r9
+     - top
+     - placement
+     - +7
+     - 0
+     - not judged
+     - 0
+     - not run
+     - 4268
+     - `mmu_r9`_
    * - bank_r1
      - bank
      - placement
@@ -144,6 +174,8 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _mmu_r4: mmu_r4.rst
 .. _mmu_r5: mmu_r5.rst
 .. _mmu_r6: mmu_r6.rst
+.. _mmu_r7: mmu_r7.rst
+.. _mmu_r9: mmu_r9.rst
 .. _bank_r1: bank_r1.rst
 .. _bank_r2: bank_r2.rst
 .. _walker_r1: walker_r1.rst

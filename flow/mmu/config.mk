@@ -47,7 +47,7 @@ export PDN_TCL = flow/mmu/pdn.tcl
 export LAYER_PARASITICS_FILE = flow/mmu/setup.tcl
 
 # placement
-export PLACE_DENSITY = 0.45
+export PLACE_DENSITY = 0.65
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

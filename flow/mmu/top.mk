@@ -36,8 +36,9 @@ MMU_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 top-synth: $(MMU_PORT_STUBS)
 	$(MMU_ORFS) $(if $(wildcard $(MMU_BANK_VIEWS)/mmu_bank_ss.lib),synth,$(MMU_RESULTS)/1_2_yosys.v)
 
-# The flow does not see its hook scripts as inputs, so a newer script drops the stages it affects.
-MMU_FLOORPLAN_TCL = flow/mmu/plan.tcl flow/mmu/die.tcl flow/mmu/floorplan.tcl flow/mmu/pdn.tcl flow/mmu/setup.tcl
+# The flow does not see its settings and hook scripts as inputs, so a newer one drops the stages
+# it affects.
+MMU_FLOORPLAN_TCL = flow/mmu/config.mk flow/mmu/plan.tcl flow/mmu/die.tcl flow/mmu/floorplan.tcl flow/mmu/pdn.tcl flow/mmu/setup.tcl
 $(MMU_RESULTS)/floorplan.scripts: $(MMU_FLOORPLAN_TCL)
 	mkdir -p $(MMU_RESULTS)
 	rm -f $(MMU_RESULTS)/2_* $(MMU_RESULTS)/3_* $(MMU_RESULTS)/4_* $(MMU_RESULTS)/5_* $(MMU_RESULTS)/6_*

@@ -26,7 +26,7 @@ the kit's typical-only SRAM models.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank routed +59 ps (sign-off); walker placed +80 ps; top placed +89 ps on provisional views, -21 ps with the bank's own view | `bank_r5`, `walker_r3`, `mmu_r4`, `mmu_r6` |
+| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank routed +59 ps (sign-off); walker placed +80 ps; top placed +7 ps with the bank's own SS view and a provisional walker | `bank_r5`, `walker_r3`, `mmu_r9` |
 | Hold at FF | slack at least 0 | bank routed +11 ps (sign-off); walker and top not built | `bank_r5` |
 | Bank tree from its clock pin | 280 ps plus or minus 20 | 266 to 288 ps at SS, skew 23 ps | `bank_r5` |
 | Flat insertion delay, skew | 595 ps, 100 ps | not measured: no tree at the top yet | |
