@@ -107,6 +107,16 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - not run
      - 4268
      - `mmu_r9`_
+   * - mmu_r10
+     - top
+     - clock tree (trial)
+     - +3
+     - 0
+     - +0 (FF)
+     - not run
+     - not run
+     - 4978
+     - `mmu_r10`_
    * - bank_r1
      - bank
      - placement
@@ -167,6 +177,16 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - not run
      - 3009
      - `walker_r3`_
+   * - walker_r4
+     - walker
+     - placement
+     - +72
+     - 0
+     - not judged
+     - not run
+     - not run
+     - 3009
+     - `walker_r4`_
 
 .. _mmu_r1: mmu_r1.rst
 .. _mmu_r2: mmu_r2.rst
@@ -176,9 +196,11 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _mmu_r6: mmu_r6.rst
 .. _mmu_r7: mmu_r7.rst
 .. _mmu_r9: mmu_r9.rst
+.. _mmu_r10: mmu_r10.rst
 .. _bank_r1: bank_r1.rst
 .. _bank_r2: bank_r2.rst
 .. _walker_r1: walker_r1.rst
 .. _walker_r2: walker_r2.rst
 .. _bank_r3: bank_r3.rst
 .. _walker_r3: walker_r3.rst
+.. _walker_r4: walker_r4.rst

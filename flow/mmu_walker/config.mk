@@ -12,8 +12,8 @@ export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SCAN_CHAINS = 6
 
 # floorplan: the outline of the top's walker slot
-export DIE_AREA = 0 0 70 178
-export CORE_AREA = 0.54 0.54 69.46 177.46
+export DIE_AREA = 0 0 84 148
+export CORE_AREA = 0.54 0.54 83.46 147.46
 export MACRO_PLACEMENT_TCL = $(BLOCK_DIR)/floorplan.tcl
 export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 

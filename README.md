@@ -26,7 +26,7 @@ the kit's typical-only SRAM models.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank routed +59 ps (sign-off); walker placed +80 ps; top placed +7 ps with the bank's own SS view and a provisional walker | `bank_r5`, `walker_r3`, `mmu_r9` |
+| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank routed +59 ps (sign-off); walker placed +72 ps; top placed +7 ps with the bank's own SS view and a provisional walker | `bank_r5`, `walker_r4`, `mmu_r9` |
 | Hold at FF | slack at least 0 | bank routed +11 ps (sign-off); walker and top not built | `bank_r5` |
 | Bank tree from its clock pin | 280 ps plus or minus 20 | 266 to 288 ps at SS, skew 23 ps | `bank_r5` |
 | Flat insertion delay, skew | 595 ps, 100 ps | not measured: no tree at the top yet | |
@@ -34,7 +34,7 @@ the kit's typical-only SRAM models.
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
 | SLVT share | at most 32% | top 18.5%, bank 16.3%, walker 19.7%, all 17.5% (placed) | `make checks-slvt` |
 | Scan chains | at most 1,000 flops | bank 4 of 713, walker 6 of 537 shift; the top's own chains are not stitched | `make checks-scan` |
-| Partition utilization | 54% | bank 53.1% routed, walker 50.6% placed | `bank_r5`, `walker_r3` |
+| Partition utilization | 54% | bank 53.1% routed, walker 50.7% placed | `bank_r5`, `walker_r4` |
 | Channels | at most 12 um | 12.03 to 12.26 um, over | `make checks-floorplan` |
 | Static IR drop, bank | 1.0% a rail | 0.53% VDD, 0.27% VSS (flow estimate, not sign-off) | `bank_r6` |
 | DRC, LVS, bank | clean | 0 violations, LVS pass | `bank_r5` |
