@@ -867,11 +867,13 @@ synthesis, and the regions of `Floorplan`_ move with it.
      - 
    * - walker, four engines
      - 22,071
-     - 70 x 178 um (12,460)
-     - 50.6%
+     - 84 x 148 um (12,432)
+     - 50.7%
 
 The bank's height is set by its macros (84 um) and the 15 um band along
-the channel, and its width follows. The top's planned 11,000 cells needed
+the channel, and its width follows. The walker keeps the area of the sizing
+formula, but is 148 um tall rather than 179, so that the control corner
+above it holds the top's miss queue, invalidation sequencer and registers. The top's planned 11,000 cells needed
 about 3,000 um2 at 54%. Its 33,565 cells of the first synthesis need about
 9,200 um2, against 8,800 um2 in the front end, the back end and the control
 corner, which were sized for their wiring.
