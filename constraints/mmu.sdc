@@ -86,13 +86,13 @@ if {$mode eq "func"} {
 }
 
 # resets
-# rst_n is asynchronous and enters only the first stage of its two-flop synchronizer: keep the
-# wire to that stage within one clk period
+# rst_n is asynchronous: it enters a two-flop synchronizer, and in test mode the synchronizer's
+# bypass; keep the wire within one clk period
 set_max_delay -ignore_clock_latency 1111 -from [get_ports rst_n]
 # rst_n has no relation to clk, so it has no hold requirement
 set_false_path -hold -from [get_ports rst_n]
-# axi_rst_n is asynchronous and enters only the first stage of its two-flop synchronizer: keep the
-# wire to that stage within one axi_clk period
+# axi_rst_n is asynchronous: it enters a two-flop synchronizer, and in test mode the synchronizer's
+# bypass; keep the wire within one axi_clk period
 set_max_delay -ignore_clock_latency 2222 -from [get_ports axi_rst_n]
 # axi_rst_n has no relation to axi_clk, so it has no hold requirement
 set_false_path -hold -from [get_ports axi_rst_n]

@@ -53,13 +53,13 @@ reason = "register port reset pin, asynchronous outside; it enters a two-flop sy
 scheme = "other"
 from = ["rst_n", "axi_rst_n"]
 modes = ["shift"]
-reason = "the reset pins are held inactive while the chains shift"
+reason = "in test mode the synchronizers are bypassed and the tester drives both resets, held inactive while the chains shift"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
-reason = "scan flops are swapped in after the floorplan and stitched after global placement"
+reason = "the partitions' chains are wired in the RTL; the flow swaps in the top's scan flops and stitches its own chains onto the scan ports that the RTL ties low"
 
 [[timing.port]]
 name = "*"

@@ -33,7 +33,7 @@ export SYNTH_HDL_FRONTEND = slang
 export SYNTH_BLACKBOXES = mmu_bank mmu_walker
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS = -noabc
-# module names are kept, so that the floorplan can fence each region's cells
+# module names are kept, so that the floorplan can size the control corner from its modules
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export ABC_AREA = 0

@@ -1,4 +1,4 @@
-# layout picture of a saved database: partitions, cells, pins and the top's mesh
+# layout picture of a saved database: partitions, cells and pins
 read_db $::env(MMU_PICTURE_ODB)
 gui::set_display_controls "*" visible false
 gui::set_display_controls "Layers/*" visible true

@@ -28,7 +28,6 @@ proc mmu_plan {} {
   # east of the walker, rows for the buffers of the L2 ports
   set port_strip 6.48
   set margin 1.08
-  dict set plan channel $channel
   dict set plan margin $margin
 
   # Everything sits on the site and row grid of the core. Channels round down, since 12 um is
