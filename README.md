@@ -35,7 +35,7 @@ the kit's typical-only SRAM models.
 | SLVT share | at most 32% | top 18.5%, bank 16.3%, walker 19.7%, all 17.5% (placed) | `make checks-slvt` |
 | Scan chains | at most 1,000 flops | bank 4 of 713, walker 6 of 537 shift; the top's own chains are not stitched | `make checks-scan` |
 | Partition utilization | 54% | bank 53.1% routed, walker 50.7% placed | `bank_r5`, `walker_r4` |
-| Channels | at most 12 um | 12.03 to 12.26 um, over | `make checks-floorplan` |
+| Channels | at most 12 um | 12.03 to 12.26 um on `mmu_r4`, over; 11.97 to 11.99 um planned in `mmu_r9`, not yet checked | `make checks-floorplan` |
 | Static IR drop, bank | 1.0% a rail | 0.53% VDD, 0.27% VSS (flow estimate, not sign-off) | `bank_r6` |
 | DRC, LVS, bank | clean | 0 violations, LVS pass | `bank_r5` |
 | Cells | about 109,000 | 123,064 after synthesis (top 33,565, bank 16,857 x 4, walker 22,071) | first synthesis |
