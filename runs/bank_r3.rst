@@ -1,7 +1,7 @@
 bank_r3: first clock tree
 =========================
 
-A trial of the clock tree step on bank_r2's placement, ahead of the clock tree milestone. The SRAM
+A trial of the clock tree step on bank_r2's placement, ahead of the full clock tree run. The SRAM
 clock pins are taken off the clock net before the tree is built and put on the nearest leaf net
 after it; the tree is estimated with M5's resistance; after the tree the constraints are read again
 with the tree built, so that port budgets count from the registers' mean arrival, and setup and hold
@@ -43,5 +43,5 @@ The first fresh report read the constraints before estimating the wires, so at_m
 its reference register from wireless latencies and hold read -18.8 ps; estimating first gave the
 figures above. The flow's own repair ended at +10.0 ps of hold against its constraints, so about
 19 ps separate the flow's session from a fresh one on the port registers b1_req and on scan inputs
-of the command queue. This is open for the clock tree milestone, as is BUFx24 for every tree buffer
+of the command queue. This is open for the full clock tree run, as is BUFx24 for every tree buffer
 (the characterisation kept one buffer type). The step took 34 s.
