@@ -148,8 +148,8 @@ The SRAM power used for it is 2.5 mW a ``fakeram_256x128`` (16 in all) and
 Scan
 ----
 
-The block has 28 scan chains (``SCAN_CHAINS``): 4 in each bank, 6 in the
-walker, 5 on ``clk`` and 1 on ``axi_clk`` in the top. Each chain stays in
+The block has 29 scan chains (``SCAN_CHAINS``): 4 in each bank, 6 in the
+walker, 6 on ``clk`` and 1 on ``axi_clk`` in the top. Each chain stays in
 one partition and one clock domain and holds at most 1,000 flops. Shift
 runs with ``test_mode`` and ``scan_en`` high. The SRAMs are not accessed in
 shift mode and are not covered by scan.

@@ -130,10 +130,10 @@ Walker
      - Dir
      - Width
      - Meaning
-   * - ``ptcr``, ``walk_enable``
+   * - ``ptcr_base``, ``ptcr_size``, ``walk_enable``
      - in
-     - 64, 1
-     - from the register file; a change of ``ptcr`` bits 55:12 or 4:0 clears the process-table cache two edges later
+     - 44, 5, 1
+     - from the register file (``PTCR`` bits 55:12 and 4:0); a change of either clears the process-table cache two edges later
    * - ``wr_valid``, ``wr_ready``
      - in, out
      - 1, 1

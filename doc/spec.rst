@@ -904,7 +904,7 @@ for each chain.
      - 3,700 with 8 engines, 4,500 with 12
    * - top, ``clk``
      - ``TOP_CLK_SCAN_CHAINS``
-     - 5
+     - 6
      - 5,400 (miss queue 2,200, front end 1,600, back end, sequencer and registers 1,600)
    * - top, ``axi_clk``
      - ``TOP_AXI_SCAN_CHAINS``
@@ -912,12 +912,11 @@ for each chain.
      - 150
    * - all
      - ``SCAN_CHAINS``
-     - 28
+     - 29
      - 
 
-The first estimate for the top's ``clk`` domain is above the 5,000 flops
-that five chains hold. The count is checked after the first synthesis, and
-``TOP_CLK_SCAN_CHAINS`` rises to 6 if it is still over.
+The first synthesis gave the top's ``clk`` domain about 5,070 flops, more
+than the 5,000 that five chains hold, so ``TOP_CLK_SCAN_CHAINS`` is 6.
 
 Verification
 ------------

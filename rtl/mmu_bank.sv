@@ -62,7 +62,7 @@ module mmu_bank
 
   // scan chains are stitched after synthesis
   logic unused_scan;
-  assign unused_scan = ^{test_mode, scan_en, scan_in};
+  assign unused_scan = ^{scan_en, scan_in};
   assign scan_out = '0;
 
   // internal reset flop, so rst_n reaches one flop like every other boundary input
@@ -293,6 +293,7 @@ module mmu_bank
 
     mmu_bank_way u_way (
       .clk(clk),
+      .test_mode(test_mode),
       .ce(way_ce[w]),
       .we(way_we[w]),
       .addr(access_set),

@@ -2,6 +2,7 @@ module mmu_bank_way
   import mmu_pkg::*;
 (
   input  logic clk,
+  input  logic test_mode,
 
   // macro access, driven in B1
   input  logic ce,
@@ -30,6 +31,7 @@ module mmu_bank_way
 
   mmu_sram_256x128 u_sram (
     .clk(clk),
+    .test_mode(test_mode),
     .ce(ce),
     .we(we),
     .addr(addr),

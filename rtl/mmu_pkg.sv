@@ -15,7 +15,7 @@ package mmu_pkg;
   // scan chains per level and clock domain
   localparam int BANK_SCAN_CHAINS = 4;
   localparam int WALKER_SCAN_CHAINS = 6;
-  localparam int TOP_CLK_SCAN_CHAINS = 5;
+  localparam int TOP_CLK_SCAN_CHAINS = 6;
   localparam int TOP_AXI_SCAN_CHAINS = 1;
   localparam int TOP_SCAN_CHAINS = TOP_CLK_SCAN_CHAINS + TOP_AXI_SCAN_CHAINS;
   localparam int SCAN_CHAINS = BANKS * BANK_SCAN_CHAINS + WALKER_SCAN_CHAINS + TOP_SCAN_CHAINS;

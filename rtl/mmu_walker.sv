@@ -9,7 +9,8 @@ module mmu_walker
   output logic [WALKER_SCAN_CHAINS-1:0] scan_out,
 
   // configuration from the register file
-  input  logic [63:0] ptcr,
+  input  logic [43:0] ptcr_base,
+  input  logic [4:0] ptcr_size,
   input  logic walk_enable,
 
   // walk requests from the miss queue
@@ -64,10 +65,10 @@ module mmu_walker
 
   localparam logic [1:0] PH_CAS = 2'd3;
 
-  // scan chains are stitched after synthesis; ptcr bits 63:56 and 11:5 are reserved
+  // scan chains are stitched after synthesis
   logic unused;
 
-  assign unused = ^{test_mode, scan_en, scan_in, ptcr[63:56], ptcr[11:5]};
+  assign unused = ^{scan_en, scan_in};
   assign scan_out = '0;
 
   // internal reset flop, so rst_n reaches one flop like every other boundary input
@@ -88,8 +89,8 @@ module mmu_walker
 
   always_ff @(posedge clk) begin
     walk_enable_q <= walk_enable;
-    patb_q <= ptcr[55:12];
-    pats_q <= ptcr[4:0];
+    patb_q <= ptcr_base;
+    pats_q <= ptcr_size;
     patb <= patb_q;
     pats <= pats_q;
   end
@@ -660,6 +661,7 @@ module mmu_walker
   mmu_walker_cache u_cache (
     .clk(clk),
     .rst_n(reset_n_q),
+    .test_mode(test_mode),
     .ready(wc_ready),
     .probe_pending(probe_pending),
     .probe(probe),

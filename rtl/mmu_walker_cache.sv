@@ -3,6 +3,7 @@ module mmu_walker_cache
 (
   input  logic clk,
   input  logic rst_n,
+  input  logic test_mode,
   output logic ready,
 
   // probe
@@ -143,6 +144,7 @@ module mmu_walker_cache
 
   mmu_sram_64x256 u_leaf_sram (
     .clk(clk),
+    .test_mode(test_mode),
     .ce(leaf_ce),
     .we(leaf_we),
     .addr(leaf_addr),
@@ -152,6 +154,7 @@ module mmu_walker_cache
 
   mmu_sram_64x256 u_upper_sram (
     .clk(clk),
+    .test_mode(test_mode),
     .ce(upper_ce),
     .we(upper_we),
     .addr(upper_addr),

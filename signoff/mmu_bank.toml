@@ -17,6 +17,10 @@ sdc = ["constraints/mmu_bank.sdc"]
 [[macro]]
 name = "fakeram_256x128"
 
+[[macro]]
+name = "fakeram7_64x256"
+model = ["tb/models/fakeram7_64x256.sv"]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]

@@ -127,3 +127,56 @@ proc delay_clock_root {target_ps cells} {
   set mean [mean_clock_arrival clk slow]
   utl::info FLW 913 [format "Added %d root buffers, mean register arrival %.1f ps at the slow corner." [llength $chain] $mean]
 }
+
+# mean arrival at the slow corner over the given register clock pins
+# (database names, INSTANCE/PIN), in ps
+proc clock_pins_mean {pins} {
+  set wanted [dict create {*}[concat {*}[lmap pin $pins {list $pin 1}]]]
+  set times {}
+  dict for {pin corners} [dict get [::clock_arrival::latencies] clk] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [dict exists $wanted "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]} {
+      lappend times [dict get $corners slow]
+    }
+  }
+  return [expr {[sta::time_sta_ui [tcl::mathop::+ {*}$times]] / [llength $times]}]
+}
+
+# buffers in front of one load pin of a clock net, added while the mean
+# arrival over the given register clock pins is short of the target by more
+# than the tolerance, then sized as in delay_clock_root
+proc delay_clock_load {load target_ps tolerance_ps cells pins} {
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+  lassign [[$block findInst [lindex [split $load /] 0]] getLocation] x y
+  estimate_parasitics -placement
+  set mean [clock_pins_mean $pins]
+  set chain {}
+  while {$mean < $target_ps - $tolerance_ps} {
+    set net [get_nets -of_objects [get_pins $load]]
+    set location [list [expr {$x / $dbu}] [expr {$y / $dbu - 1.0 * ([llength $chain] + 1)}]]
+    lappend chain [insert_buffer -buffer_cell [lindex $cells 0] -net $net -load_pins [get_pins $load] -location $location -buffer_name clk_delay -net_name clk_delay]
+    estimate_parasitics -placement
+    set before $mean
+    set mean [clock_pins_mean $pins]
+    if {$mean <= $before} {
+      utl::error FLW 916 "Clock buffer [llength $chain] in front of $load added no delay."
+    }
+  }
+  foreach buffer $chain {
+    set best ""
+    foreach cell $cells {
+      replace_cell $buffer $cell
+      estimate_parasitics -placement
+      set mean [clock_pins_mean $pins]
+      if {$best eq "" || abs($mean - $target_ps) < abs($best_mean - $target_ps)} {
+        set best $cell
+        set best_mean $mean
+      }
+    }
+    replace_cell $buffer $best
+  }
+  estimate_parasitics -placement
+  set mean [clock_pins_mean $pins]
+  utl::info FLW 915 [format "Added %d buffers in front of %s, mean arrival of its %d registers %.1f ps at the slow corner." [llength $chain] $load [llength $pins] $mean]
+}

@@ -23,21 +23,25 @@ export PDN_TCL = $(BLOCK_DIR)/pdn.tcl
 # placement
 export PLACE_DENSITY = 0.60
 
-# clock tree: 280 ps from the clock pin to the flops at SS, with clusters
-# of at most 20 flops within 20 um; the tree builder's own macro avoidance
-# put branch buffers on the far side of an SRAM from their leaves, 25 ps
-# late, so the legaliser moves them off the macros instead; the routed and
-# extracted tree came out 9 to 13 ps faster than its placement estimate, so
-# the root delay aims 13 ps higher; each SRAM has its own buffer on a net two
-# levels above the leaf nets, so it is clocked one buffer stage before the
-# flops, which gives its inputs hold margin
+# clock tree: a trunk along the north strip to one tap for each column of
+# flops (flow/mmu_bank/clock.tcl), a tree below each tap in clusters of at
+# most 20 flops within 20 um, and 280 ps from the clock pin to the flops at
+# SS; the extracted tree came out 5 ps faster than its placement estimate,
+# so the root delay aims 5 ps higher; each SRAM has its own
+# buffer on a net two levels above the leaf nets, so it is clocked one
+# buffer stage before the flops, which gives its inputs hold margin
 export PRE_CTS_TCL = $(BLOCK_DIR)/clock.tcl
-export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 -sink_clustering_max_diameter 20 -no_obstruction_aware
-export POST_CTS_TCL = $(FLOW_COMMON)/post_cts.tcl
-export CLOCK_INSERTION_PS = 293
+export CTS_ARGS = -sink_clustering_enable -repair_clock_nets -sink_clustering_size 20 -sink_clustering_max_diameter 20
+export POST_CTS_TCL = $(BLOCK_DIR)/post_cts.tcl
+export CLOCK_INSERTION_PS = 285
 export CLOCK_DELAY_CELLS = BUFx4_ASAP7_75t_L BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx5_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export MACRO_CLOCK_LEVEL = 3
 export MACRO_CLOCK_BUFFER = BUFx12_ASAP7_75t_L
+
+# repair: a net of 46 loads ended at 312 ps of slew at SS and 323 ps at
+# FF, where the input pins are heavier, against 320 ps; the slow corner is
+# repaired with 10% to spare
+export SLEW_MARGIN = 10
 
 # hold margin: extraction took 5 to 7 ps from the global route's hold slack,
 # and the top times the bank's hold paths about 5 ps worse than the bank
