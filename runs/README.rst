@@ -147,6 +147,76 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - not run
      - 2459
      - `bank_r3`_
+   * - bank_r4
+     - bank
+     - GDS, sign-off without bench
+     - +30
+     - 0
+     - +2.8 (FF)
+     - 0
+     - 0
+     - 2442
+     - `bank_r4`_
+   * - bank_r5
+     - bank
+     - GDS, sign-off without bench
+     - +59
+     - 0
+     - +11.4 (FF)
+     - 0
+     - 0
+     - 2523
+     - `bank_r5`_
+   * - bank_r6
+     - bank
+     - GDS, sign-off without bench
+     - +19
+     - 0
+     - +4.8 (FF)
+     - 0
+     - 0
+     - 2480
+     - `bank_r6`_
+   * - bank_r7
+     - bank
+     - GDS (tree judged, no sign-off)
+     - not judged
+     - 
+     - 
+     - 0
+     - 0
+     - 
+     - `bank_r7`_
+   * - bank_r8
+     - bank
+     - GDS, sign-off without bench
+     - +16
+     - 0
+     - +7.6 (FF)
+     - 0
+     - 0
+     - 2473
+     - `bank_r8`_
+   * - bank_r9
+     - bank
+     - GDS, full sign-off
+     - +22
+     - 0
+     - +6.9 (FF)
+     - 0
+     - 0
+     - 2474
+     - `bank_r9`_
+   * - bank_r10
+     - bank
+     - GDS, full sign-off
+     - +31
+     - 0
+     - +5.5 (FF)
+     - 0
+     - 0
+     - 2481
+     - `bank_r10`_
    * - walker_r1
      - walker
      - placement
@@ -204,3 +274,10 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _bank_r3: bank_r3.rst
 .. _walker_r3: walker_r3.rst
 .. _walker_r4: walker_r4.rst
+.. _bank_r4: bank_r4.rst
+.. _bank_r5: bank_r5.rst
+.. _bank_r6: bank_r6.rst
+.. _bank_r7: bank_r7.rst
+.. _bank_r8: bank_r8.rst
+.. _bank_r9: bank_r9.rst
+.. _bank_r10: bank_r10.rst
