@@ -25,15 +25,17 @@ foreach ram $rams {
 # L2 port on the east edge, centred, next to the L2 request and response flops
 place_centred_pins [ports_matching {l2_req_* l2_rsp_*}] east [expr {$die_height / 2}] -0.288 M4
 
-# walk requests and invalidations on the north edge, toward the miss queue
-# and the invalidation sequencer in the top's control corner
-place_edge_pins [ports_matching {wr_* wi_* walk_enable ev_cas}] north 5.5 0.384 M5
+# The top places the walker 2.16 um above the die's south edge, so its
+# central channel meets the west edge at y 99.1 to 111.0 um. Clock and reset
+# enter at its middle, where the top's tree crosses the back end, and the
+# walk results leave from the north end of the same edge.
+place_edge_pins {clk rst_n} west 105.0 -1.2 M4
+place_edge_pins [ports_matching {wd_*}] west [expr {$die_height - 1.0}] -0.288 M4
 
-# clock and reset on the west edge at the height of the top's central
-# channel, then walk results and the page-table pointer toward the back end
-set y [place_edge_pins {clk rst_n} west 105.0 1.2 M4]
-set y [place_edge_pins [ports_matching {wd_*}] west [expr {$y + 1.0}] 0.288 M4]
-place_edge_pins [ports_matching {ptcr*}] west [expr {$y + 1.0}] 0.288 M4
+# configuration, walk requests and invalidations on the north edge, centred,
+# toward the registers, the miss queue and the invalidation sequencer in the
+# top's control corner
+place_centred_pins [ports_matching {ptcr_* walk_enable wr_* wi_* ev_cas}] north [expr {$die_width / 2}] 0.288 M5
 
 # test pins on the south edge, east of the macros
 place_edge_pins [ports_matching {test_mode scan_en scan_in* scan_out*}] south 45.0 0.384 M5

@@ -6,8 +6,8 @@ set plan {
   chain_limit 1000
   macros {fakeram7_64x256 {MY MY}}
   sides {
-    north {wr_* wi_* walk_enable ev_cas}
-    west {clk rst_n wd_* ptcr*}
+    north {ptcr_* walk_enable wr_* wi_* ev_cas}
+    west {clk rst_n wd_*}
     east {l2_*}
     south {test_mode scan_en scan_in* scan_out*}
   }
