@@ -18,7 +18,7 @@ orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	OBJECTS_DIR=$(CURDIR)/$(call block_dir,$(1))/objects \
 	NUM_CORES=$(NUM_CORES) DONT_USE_CELLS='$(DONT_USE_CELLS)' $(ORFS_ARGS)
 
-.PHONY: all lint ci $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-place $(b)-cts $(b)-report $(b)-image $(b)-check $(b)-ci $(b)-early $(b)-route $(b)-final $(b)-views $(b)-signoff)
+.PHONY: all lint ci $(foreach b,$(BLOCKS),$(b)-synth $(b)-floorplan $(b)-place $(b)-cts $(b)-report $(b)-image $(b)-check $(b)-ci $(b)-early $(b)-route $(b)-final $(b)-views $(b)-eco $(b)-signoff)
 
 all: bank-place walker-place
 
@@ -75,6 +75,12 @@ VIEW_CORNERS = slow typical fast
 views_dir = $(call block_dir,$(1))/views
 $(foreach b,$(BLOCKS),$(eval $(b)-views: ; +$$(foreach corner,$(VIEW_CORNERS),$$(call orfs,$(b)) run RUN_SCRIPT=$(CURDIR)/flow/common/views.tcl RUN_LOG_NAME_STEM=views_$$(corner) VIEW_CORNER=$$(corner) VIEW_STAGE=$$(VIEW_STAGE) VIEWS_DIR=$(CURDIR)/$(call views_dir,$(b)) && ) \
 	cp $(call block_dir,$(b))/results/$$(VIEW_STAGE).gds $(call views_dir,$(b))/mmu_$(b).gds && cp constraints/mmu_$(b).sdc $(call views_dir,$(b))/mmu_$(b).sdc))
+
+# ECO on the finished block: drivers of the nets that sign-off's extracted
+# parasitics show over the slew limit at SS are sized up, then the block is
+# finished again; make walker-eco after a sign-off run of walker-final
+$(foreach b,$(BLOCKS),$(eval $(b)-eco: ; +$$(call orfs,$(b)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew ECO_SPEF=$(CURDIR)/$(BUILD)/signoff/mmu_$(b)/parasitics/SS.spef && \
+	$$(call orfs,$(b)) do-finish do-gds))
 
 # sign-off of a finished block: make bank-signoff SIGNOFF_ARGS="--only timing"
 $(foreach b,$(BLOCKS),$(eval $(b)-signoff: ; signoff run signoff/mmu_$(b).toml --out $(BUILD)/signoff/mmu_$(b) $$(SIGNOFF_ARGS)))

@@ -257,6 +257,16 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - not run
      - 3009
      - `walker_r4`_
+   * - walker_r5
+     - walker
+     - GDS, full sign-off
+     - +46
+     - 0
+     - +6.7 (FF)
+     - 0
+     - 0
+     - 3230
+     - `walker_r5`_
 
 .. _mmu_r1: mmu_r1.rst
 .. _mmu_r2: mmu_r2.rst
@@ -281,3 +291,4 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _bank_r8: bank_r8.rst
 .. _bank_r9: bank_r9.rst
 .. _bank_r10: bank_r10.rst
+.. _walker_r5: walker_r5.rst
