@@ -10,34 +10,40 @@ steers requests to the banks, queues misses and sequences invalidations.
 
 <img src="runs/mmu_3_place.png" width="640" alt="placed top level: four banks, walker at the east, control corner above it">
 
-The design is **not signed off**. Every level is synthesized at full size
-and placed, and the bank is routed to GDS and has passed every sign-off
-check that was run on it but one (an unread `test_mode` input). The open items are listed in
-`signoff/pending`, and the next steps in
-[Status](#status).
+The design is **not signed off**. Both partitions are routed to GDS and
+pass every sign-off check but mutants (and, for the walker, slew at SS before
+its ECO); the top is placed with the partitions' final views and is being
+taken through its clock tree and routing. The open items are listed in
+`signoff/pending`, and the next steps in [Status](#status).
 
 ## Targets and results
 
 Figures come from the runs named, whose records are under `runs/`. Slack
 is at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM views and
-the specification's uncertainty. Placement figures use estimated wires and
-ideal clocks, so they are estimates, and so is every figure that rests on
-the kit's typical-only SRAM models.
+the specification's uncertainty. Sign-off figures are from
+`signoff run signoff/mmu_bank.toml` (run `bank_r10`, commit 1cfc78c) and
+`signoff run signoff/mmu_walker.toml` (run `walker_r5`, commit c601200);
+placement figures use estimated wires and ideal clocks, and every figure
+that rests on the kit's typical-only SRAM models is an estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank routed +59 ps (sign-off); walker placed +72 ps; top placed +7 ps with the bank's own SS view and a provisional walker | `bank_r5`, `walker_r4`, `mmu_r9` |
-| Hold at FF | slack at least 0 | bank routed +11 ps (sign-off); walker and top not built | `bank_r5` |
-| Bank tree from its clock pin | 280 ps plus or minus 20 | 266 to 288 ps at SS, skew 23 ps | `bank_r5` |
-| Flat insertion delay, skew | 595 ps, 100 ps | not measured: no tree at the top yet | |
+| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +31.2 ps, walker +45.6 ps (sign-off); top not routed | `bank_r10`, `walker_r5` |
+| Hold at FF | slack at least 0 | bank +5.5 ps, walker +6.7 ps (sign-off) | `bank_r10`, `walker_r5` |
+| Partition tree from its clock pin | 280 ps plus or minus 20 | bank mean 282.2 ps, skew 19.3 ps; walker mean 278.7 ps, skew 17.2 ps | `bank_r10`, `walker_r5` |
+| Partition clock pins from `clk` | at most 170 ps, equal | top trial tree: banks 150 to 154 ps, walker 170 ps on provisional views | `mmu_r10` |
+| Flat insertion delay, skew | 595 ps, 100 ps | not measured: the top is not routed | |
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
-| SLVT share | at most 32% | top 18.5%, bank 16.3%, walker 19.7%, all 17.5% (placed) | `make checks-slvt` |
-| Scan chains | at most 1,000 flops | bank 4 of 713, walker 6 of 537 shift; the top's own chains are not stitched | `make checks-scan` |
-| Partition utilization | 54% | bank 53.1% routed, walker 50.7% placed | `bank_r5`, `walker_r4` |
-| Channels | at most 12 um | 12.03 to 12.26 um on `mmu_r4`, over; 11.97 to 11.99 um planned in `mmu_r9`, not yet checked | `make checks-floorplan` |
-| Static IR drop, bank | 1.0% a rail | 0.53% VDD, 0.27% VSS (flow estimate, not sign-off) | `bank_r6` |
-| DRC, LVS, bank | clean | 0 violations, LVS pass | `bank_r5` |
+| Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | `signoff --only coverage`, `bank_r10`, `walker_r5` |
+| Mutants caught | at least 85% of the draw | top 15 of 30, bank 13 of 30, walker 20 of 30 | `signoff --only mutants`, `bank_r10`, `walker_r5` |
+| SLVT share | at most 32% | walker 18.1% routed; all levels 15.6% with the top after its trial tree | `make checks-slvt` |
+| Scan chains | at most 1,000 flops | bank 4 of 713, walker 6 of 534 to 537 shift; the top's own chains are being stitched | `make checks-scan` |
+| Partition utilization | 54% | bank 52.8%, walker 52.5% routed | `bank_r10`, `walker_r5` |
+| Channels | at most 12 um | 11.97 to 11.99 um planned in `mmu_r9`, not yet checked on the routed top | `make checks-floorplan` |
+| Static IR drop | 1.0% a rail | bank 0.26% VDD, 0.20% VSS; walker 0.31%, 0.30% (sign-off, workload activity) | `bank_r10`, `walker_r5` |
+| Power (workload, TT) | none | bank 27.1 mW each, walker 18.7 mW | `bank_r10`, `walker_r5` |
+| DRC, LVS | clean | bank and walker 0 violations, LVS pass | `bank_r10`, `walker_r5` |
 | Cells | about 109,000 | 123,064 after synthesis (top 33,565, bank 16,857 x 4, walker 22,071) | first synthesis |
 
 ## Layout of the repository
@@ -90,9 +96,8 @@ bank's placement.
 
 ## Status
 
-Open, in the order they will be worked: directed tests for the 15 of 30
-mutants that survive (bar 85%), coverage, the top's own scan chains, the
-clock trees of the walker and the top to the arrival windows, routing of the
-walker and the top, the views of the partitions, flat timing across the
-hierarchy and the bank-boundary rebudget, IR drop, and a full `signoff run`
-at every level.
+Open, in the order they will be worked: the top's clock tree to the arrival
+windows, its routing, GDS and sign-off; flat timing across the hierarchy,
+flat insertion and skew, and the bank-boundary rebudget; directed tests for
+the surviving mutants of every level; the walker's sign-off after its slew
+ECO. Every open item and its figure is in `signoff/pending`.
