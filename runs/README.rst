@@ -117,6 +117,16 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - not run
      - 4978
      - `mmu_r10`_
+   * - mmu_r11
+     - top
+     - placement (tree step running)
+     - -136
+     - -616
+     - not judged
+     - not run
+     - not run
+     - 4859
+     - `mmu_r11`_
    * - bank_r1
      - bank
      - placement
@@ -292,3 +302,4 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _bank_r9: bank_r9.rst
 .. _bank_r10: bank_r10.rst
 .. _walker_r5: walker_r5.rst
+.. _mmu_r11: mmu_r11.rst

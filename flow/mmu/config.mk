@@ -36,6 +36,7 @@ export SYNTH_ARGS = -noabc
 # module names are kept, so that the floorplan can size the control corner from its modules
 export SYNTH_HIERARCHICAL = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
+export SYNTH_CANONICALIZE_TCL = flow/mmu/synth.tcl
 export ABC_AREA = 0
 
 # floorplan
@@ -46,8 +47,11 @@ export MACRO_ROWS_HALO_Y = 1.08
 export PDN_TCL = flow/mmu/pdn.tcl
 export LAYER_PARASITICS_FILE = flow/mmu/setup.tcl
 
-# placement
+# placement; the top's own chains take the scan ports after the partitions' (mmu_pkg)
 export PLACE_DENSITY = 0.65
+export POST_GLOBAL_PLACE_TCL = flow/mmu/place.tcl
+export MMU_SCAN_CHAINS_CLK = 22 23 24 25 26 27
+export MMU_SCAN_CHAINS_AXI_CLK = 28
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 

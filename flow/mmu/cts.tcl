@@ -69,16 +69,56 @@ foreach inst {u_bank1 u_bank3} {
   [[$block findInst $inst] findITerm clk] connect $east
 }
 [[$block findInst u_walker] findITerm clk] connect $walker
-estimate_parasitics -placement
-sta::worst_slack_cmd max
-foreach inst {u_bank0 u_bank1 u_bank2 u_bank3 u_walker} {
+proc pin_arrival {inst} {
+  # the path iterator reads arrivals as last timed, so the design is timed first
+  sta::worst_slack_cmd max
   set arrival 0.0
   set paths [[lindex [[get_pins $inst/clk] vertices] 0] path_iterator rise max]
   while {[$paths has_next]} {
     set arrival [expr {max($arrival, [sta::time_sta_ui [[$paths next] arrival]])}]
   }
   $paths finish
-  utl::info FLW 921 [format "%s clock pin at %.1f ps at the slow corner." $inst $arrival]
+  return $arrival
+}
+estimate_parasitics -placement
+set latest 0.0
+foreach inst {u_bank0 u_bank1 u_bank2 u_bank3 u_walker} {
+  set latest [expr {max($latest, [pin_arrival $inst])}]
+}
+
+# The five clock pins must arrive together, so each early one gets delay buffers beside it, just
+# outside the partition, until it is within 4 ps of the latest.
+foreach inst {u_bank0 u_bank1 u_bank2 u_bank3 u_walker} {
+  set box [[$block findInst $inst] getBBox]
+  lassign [dict get $pins $inst] x y
+  set distances [list [expr {$y - [$box yMin] / $dbu}] [expr {[$box yMax] / $dbu - $y}] [expr {$x - [$box xMin] / $dbu}] [expr {[$box xMax] / $dbu - $x}]]
+  set side [lsearch $distances [tcl::mathfunc::min {*}$distances]]
+  set count 0
+  while {[pin_arrival $inst] < $latest - 4.0} {
+    incr count
+    set step [expr {1.5 * $count}]
+    set location [lindex [list [list $x [expr {$y - $step}]] [list $x [expr {$y + $step}]] [list [expr {$x - $step}] $y] [list [expr {$x + $step}] $y]] $side]
+    set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets -of_objects [get_pins $inst/clk]] \
+      -load_pins [get_pins $inst/clk] -location $location -buffer_name ${inst}_clk_delay -net_name ${inst}_clk_delay]
+    set best ""
+    foreach cell $delay_cells {
+      replace_cell $buffer $cell
+      estimate_parasitics -placement
+      set error [expr {abs([pin_arrival $inst] - $latest)}]
+      if {$best eq "" || $error < $best_error} {
+        set best $cell
+        set best_error $error
+      }
+    }
+    replace_cell $buffer $best
+    estimate_parasitics -placement
+    if {$count > 8} {
+      utl::error FLW 922 "$inst clock pin stays short of $latest ps."
+    }
+  }
+}
+foreach inst {u_bank0 u_bank1 u_bank2 u_bank3 u_walker} {
+  utl::info FLW 921 [format "%s clock pin at %.1f ps at the slow corner." $inst [pin_arrival $inst]]
 }
 
 # Port budgets count from the mean register arrival, which exists only once the tree is built, so

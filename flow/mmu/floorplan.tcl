@@ -40,3 +40,6 @@ set_io_pin_constraint -pin_names [ports_matching {test_mode scan_en scan_in* sca
 
 # clocks and the core reset enter above the vertical channel, where the top's clock tree starts
 place_centred_pins {rst_n clk axi_clk} north [expr {($channel_x1 + $channel_x2) / 2.0}] 0.48 M5
+
+# scan flops in place of the top's own flops; the chains are stitched after global placement
+source flow/common/scan_swap.tcl

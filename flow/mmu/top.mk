@@ -30,7 +30,7 @@ MMU_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(MMU_WORK)/logs REPORTS_DIR=$(MMU_WORK)/reports OBJECTS_DIR=$(MMU_WORK)/objects NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(MMU_DONT_USE)' MMU_PORT_STUBS='$(MMU_PORT_STUBS)' $(MMU_VIEW_VARS)
 
-.PHONY: top-synth top-floorplan top-place top-cts top-route top-final top-early top-picture top-clean
+.PHONY: top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-picture top-clean
 
 # without the partitions' views, synthesis stops at the netlist, which the early checks take
 top-synth: $(MMU_PORT_STUBS)
@@ -38,7 +38,7 @@ top-synth: $(MMU_PORT_STUBS)
 
 # The flow does not see its settings and hook scripts as inputs, so a newer one drops the stages
 # it affects.
-MMU_FLOORPLAN_TCL = flow/mmu/config.mk flow/mmu/plan.tcl flow/mmu/die.tcl flow/mmu/floorplan.tcl flow/mmu/pdn.tcl flow/mmu/setup.tcl
+MMU_FLOORPLAN_TCL = flow/mmu/config.mk flow/mmu/plan.tcl flow/mmu/die.tcl flow/mmu/floorplan.tcl flow/mmu/pdn.tcl flow/mmu/setup.tcl flow/mmu/place.tcl
 $(MMU_RESULTS)/floorplan.scripts: $(MMU_FLOORPLAN_TCL)
 	mkdir -p $(MMU_RESULTS)
 	rm -f $(MMU_RESULTS)/2_* $(MMU_RESULTS)/3_* $(MMU_RESULTS)/4_* $(MMU_RESULTS)/5_* $(MMU_RESULTS)/6_*
@@ -56,6 +56,10 @@ top-place: top-floorplan
 
 top-cts: top-place $(MMU_RESULTS)/cts.scripts
 	$(MMU_ORFS) cts
+
+# global route alone, to judge congestion and timing before detailed routing
+top-grt: top-cts
+	$(MMU_ORFS) grt
 
 top-route: top-cts
 	$(MMU_ORFS) route

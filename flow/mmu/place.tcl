@@ -1,0 +1,185 @@
+set block [ord::get_db_block]
+set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+# driver of a net past buffers and inverters: a flop, a port name, or nothing
+proc net_source {net} {
+  for {set step 0} {$step < 16 && $net ne "NULL"} {incr step} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [list port [$bterm getName]]
+      }
+    }
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq ""} {
+      return {}
+    }
+    set master [[$driver getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master]} {
+      set net [[$driver findITerm A] getNet]
+    } elseif {[[$driver getMaster] isSequential]} {
+      return [list flop $driver]
+    } else {
+      return {}
+    }
+  }
+  return {}
+}
+
+# reset copies: each partition's reset flop stands just outside its rst_n pin
+foreach partition {u_bank0 u_bank1 u_bank2 u_bank3 u_walker} {
+  set inst [$block findInst $partition]
+  set pin [$inst findITerm rst_n]
+  lassign [net_source [$pin getNet]] kind flop
+  if {$kind ne "flop"} {
+    utl::error FLW 930 "$partition/rst_n is not driven by a flop of its own."
+  }
+  lassign [$pin getAvgXY] - x y
+  set box [$inst getBBox]
+  set gap [expr {round(2.0 * $dbu)}]
+  set distances [list [expr {$y - [$box yMin]}] [expr {[$box yMax] - $y}] [expr {$x - [$box xMin]}] [expr {[$box xMax] - $x}]]
+  switch [lsearch $distances [tcl::mathfunc::min {*}$distances]] {
+    0 {set y [expr {[$box yMin] - $gap}]}
+    1 {set y [expr {[$box yMax] + $gap}]}
+    2 {set x [expr {[$box xMin] - $gap}]}
+    3 {set x [expr {[$box xMax] + $gap}]}
+  }
+  $flop setLocation $x $y
+  utl::info FLW 931 [format "%s reset flop %s at %.1f, %.1f um." $partition [$flop getName] [expr {$x / $dbu}] [expr {$y / $dbu}]]
+}
+
+# scan chains of the top's own flops, one clock domain each, stitched by location in a serpentine over
+# horizontal bands from the south edge up; SDFH has only QN, so each chain inverts at every flop
+set band_height 5.4
+set chain_limit 1000
+set flops {clk {} axi_clk {}}
+set first_stages {}
+set second_stage {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  lassign [net_source [[$inst findITerm CLK] getNet]] kind clock
+  if {$kind ne "port" || ![dict exists $flops $clock]} {
+    utl::error FLW 932 "[$inst getName] is clocked by neither clk nor axi_clk."
+  }
+  lassign [$inst getLocation] x y
+  set band [expr {int($y / ($band_height * $dbu))}]
+  dict lappend flops $clock [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+
+  # a synchronizer's first stage samples an asynchronous port
+  lassign [net_source [[$inst findITerm D] getNet]] kind source
+  if {$kind eq "port" && $source in {rst_n axi_rst_n}} {
+    lappend first_stages $inst
+  } elseif {$kind eq "flop"} {
+    dict set second_stage $source $inst
+  }
+}
+
+# each first stage is followed in its chain by its second stage
+set followers {}
+foreach first $first_stages {
+  if {![dict exists $second_stage $first]} {
+    utl::error FLW 933 "Synchronizer stage [$first getName] has no second stage."
+  }
+  dict set followers $first [dict get $second_stage $first]
+}
+set moved [dict values $followers]
+
+proc scan_port_net {block name} {
+  set bterm [$block findBTerm $name]
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return $net
+}
+
+foreach clock {clk axi_clk} {
+  set ordered {}
+  foreach item [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $clock]]] {
+    set inst [lindex $item 2]
+    if {$inst in $moved} {
+      continue
+    }
+    lappend ordered $inst
+    if {[dict exists $followers $inst]} {
+      lappend ordered [dict get $followers $inst]
+    }
+  }
+
+  set ports $::env(MMU_SCAN_CHAINS_[string toupper $clock])
+  set length [expr {int(ceil([llength $ordered] / double([llength $ports])))}]
+  set start 0
+  foreach port $ports {
+    set end [expr {min($start + $length, [llength $ordered]) - 1}]
+    # no chain ends on a synchronizer's first stage
+    if {[dict exists $followers [lindex $ordered $end]]} {
+      incr end
+    }
+    set members [lrange $ordered $start $end]
+    set start [expr {$end + 1}]
+    if {[llength $members] > $chain_limit || [llength $members] == 0} {
+      utl::error FLW 934 "Scan chain $port on $clock would hold [llength $members] flops."
+    }
+
+    regexp {_ASAP7_75t_([A-Z]+)$} [[[lindex $members 0] getMaster] getName] -> vt
+    set buffer_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_$vt]
+
+    # the scan input gets a buffer beside its pin, since the flow buffers only ports with loads
+    set in_net [scan_port_net $block "scan_in\[$port\]"]
+    if {[llength [$in_net getITerms]]} {
+      utl::error FLW 935 "scan_in\[$port\] already has loads."
+    }
+    set buffer [odb::dbInst_create $block $buffer_master "scan_in_buffer_$port"]
+    set previous [odb::dbNet_create $block "scan_in_${port}_buffered"]
+    [$buffer findITerm A] connect $in_net
+    [$buffer findITerm Y] connect $previous
+    lassign [[$block findBTerm "scan_in\[$port\]"] getFirstPinLocation] - x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+
+    foreach flop $members {
+      [$flop findITerm SI] connect $previous
+      set previous [[$flop findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$flop getName]_scan"]
+        [$flop findITerm QN] connect $previous
+      }
+    }
+
+    # the chain's end replaces the tie on scan_out
+    set bterm [$block findBTerm "scan_out\[$port\]"]
+    set tie_net [$bterm getNet]
+    if {$tie_net ne "NULL"} {
+      $bterm disconnect
+      if {![llength [$tie_net getBTerms]] && [llength [$tie_net getITerms]] == 1} {
+        set tie [[lindex [$tie_net getITerms] 0] getInst]
+        if {![regexp {^(TIE|BUF)} [[$tie getMaster] getName]]} {
+          utl::error FLW 936 "scan_out\[$port\] is driven by [$tie getName], not by a tie cell or its buffer."
+        }
+        odb::dbInst_destroy $tie
+        odb::dbNet_destroy $tie_net
+      }
+    }
+    set out_net [odb::dbNet_create $block "scan_out_${port}_net"]
+    $bterm connect $out_net
+    set driver [odb::dbInst_create $block $buffer_master "scan_out_driver_$port"]
+    [$driver findITerm A] connect $previous
+    [$driver findITerm Y] connect $out_net
+    $driver setLocation {*}[[lindex $members end] getLocation]
+    $driver setPlacementStatus PLACED
+    utl::info FLW 937 "Scan chain $port on $clock: [llength $members] flops."
+  }
+  if {$start != [llength $ordered]} {
+    utl::error FLW 938 "[expr {[llength $ordered] - $start}] $clock scan flops are on no chain."
+  }
+}
+
+# supply pins of the cells added here
+global_connect
