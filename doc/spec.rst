@@ -957,12 +957,18 @@ following.
 
 Coverage must reach 90% of lines and branches, and the testbench must catch
 the mutants that sign-off draws. Parity and multiple-hit handling cannot be
-reached from the ports, because the block writes every SRAM itself, so they
-are proved on ``mmu_bank`` with the SRAM outputs left free. The project's
+reached from the ports, because the block writes every SRAM itself. They
+are to be proved on ``mmu_bank`` with the SRAM outputs left free, and that
+proof has not been written yet. The project's
 own scripts cover a scan shift simulation through every chain, a four-state
 simulation in Icarus in which no control output is unknown after reset,
 flat timing across the hierarchy in all four bank placements, the SLVT
 share, utilization, channel widths, pin sides and macro orientation.
+
+The RTL is frozen at commit af04adb, the first commit at which every level
+was routed from it and the bench reached its coverage. A later change to the
+RTL needs a reason from a report, a review or a failing test, and its commit
+gives that reason.
 
 Protocol models
 ~~~~~~~~~~~~~~~
