@@ -965,8 +965,8 @@ simulation in Icarus in which no control output is unknown after reset,
 flat timing across the hierarchy in all four bank placements, the SLVT
 share, utilization, channel widths, pin sides and macro orientation.
 
-The RTL is frozen at commit af04adb, the first commit at which every level
-was routed from it and the bench reached its coverage. A later change to the
+The RTL is frozen at commit af04adb, the first commit from which both
+partitions were routed and at which the bench reached its coverage. A later change to the
 RTL needs a reason from a report, a review or a failing test, and its commit
 gives that reason.
 

@@ -16,7 +16,7 @@ its ECO); the top is placed with the partitions' final views and is being
 taken through its clock tree and routing. The open items are listed in
 `signoff/pending`, and the next steps in [Status](#status).
 
-The RTL is frozen at commit af04adb: every level was routed from it, and
+The RTL is frozen at commit af04adb: both partitions were routed from it, and
 the bench covers 100% of its lines and 99.5% of its branches. A later RTL
 change needs a reason from a report, a review or a failing test, written in
 its commit.
