@@ -77,10 +77,12 @@ $(foreach b,$(BLOCKS),$(eval $(b)-views: ; +$$(foreach corner,$(VIEW_CORNERS),$$
 	cp $(call block_dir,$(b))/results/$$(VIEW_STAGE).gds $(call views_dir,$(b))/mmu_$(b).gds && cp constraints/mmu_$(b).sdc $(call views_dir,$(b))/mmu_$(b).sdc))
 
 # ECO on the finished block: drivers of the nets that sign-off's extracted
-# parasitics show over the slew limit at SS are sized up, then the block is
-# finished again; make walker-eco after a sign-off run of walker-final
+# parasitics show over the slew limit at SS are sized up in 6_1_fill.odb,
+# from which the final report and GDS are written again (the flow's finish
+# step would fill 5_route.odb anew and lose the ECO); make walker-eco after
+# a sign-off run of walker-final
 $(foreach b,$(BLOCKS),$(eval $(b)-eco: ; +$$(call orfs,$(b)) run RUN_SCRIPT=$(CURDIR)/flow/common/eco_slew.tcl RUN_LOG_NAME_STEM=eco_slew ECO_SPEF=$(CURDIR)/$(BUILD)/signoff/mmu_$(b)/parasitics/SS.spef && \
-	$$(call orfs,$(b)) do-finish do-gds))
+	$$(call orfs,$(b)) do-6_final.sdc do-6_report do-gds))
 
 # sign-off of a finished block: make bank-signoff SIGNOFF_ARGS="--only timing"
 $(foreach b,$(BLOCKS),$(eval $(b)-signoff: ; signoff run signoff/mmu_$(b).toml --out $(BUILD)/signoff/mmu_$(b) $$(SIGNOFF_ARGS)))
