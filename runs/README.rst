@@ -127,6 +127,16 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - not run
      - 4859
      - `mmu_r11`_
+   * - mmu_r12
+     - top
+     - GDS, sign-off without bench and DRC
+     - -1353
+     - -2462490
+     - -474 (FF)
+     - 0
+     - 0 (router)
+     - 
+     - `mmu_r12`_
    * - bank_r1
      - bank
      - placement
@@ -303,3 +313,4 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _bank_r10: bank_r10.rst
 .. _walker_r5: walker_r5.rst
 .. _mmu_r11: mmu_r11.rst
+.. _mmu_r12: mmu_r12.rst

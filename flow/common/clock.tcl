@@ -101,7 +101,7 @@ proc delay_clock_root {target_ps cells} {
   set chain {}
   while {$mean < $target_ps} {
     set location [list [expr {$x / $dbu + 1.0 * [llength $chain]}] [expr {$y / $dbu - 2.0}]]
-    lappend chain [insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets clk] -location $location -buffer_name clk_delay -net_name clk_delay]
+    lappend chain [insert_buffer -buffer_cell [lindex $cells 0] -net [get_nets clk] -location $location -buffer_name clk_delay -net_name clk_delay_net]
     estimate_parasitics -placement
     set before $mean
     set mean [mean_clock_arrival clk slow]
@@ -155,7 +155,7 @@ proc delay_clock_load {load target_ps tolerance_ps cells pins} {
   while {$mean < $target_ps - $tolerance_ps} {
     set net [get_nets -of_objects [get_pins $load]]
     set location [list [expr {$x / $dbu}] [expr {$y / $dbu - 1.0 * ([llength $chain] + 1)}]]
-    lappend chain [insert_buffer -buffer_cell [lindex $cells 0] -net $net -load_pins [get_pins $load] -location $location -buffer_name clk_delay -net_name clk_delay]
+    lappend chain [insert_buffer -buffer_cell [lindex $cells 0] -net $net -load_pins [get_pins $load] -location $location -buffer_name clk_delay -net_name clk_delay_net]
     estimate_parasitics -placement
     set before $mean
     set mean [clock_pins_mean $pins]

@@ -99,7 +99,7 @@ foreach inst {u_bank0 u_bank1 u_bank2 u_bank3 u_walker} {
     set step [expr {1.5 * $count}]
     set location [lindex [list [list $x [expr {$y - $step}]] [list $x [expr {$y + $step}]] [list [expr {$x - $step}] $y] [list [expr {$x + $step}] $y]] $side]
     set buffer [insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets -of_objects [get_pins $inst/clk]] \
-      -load_pins [get_pins $inst/clk] -location $location -buffer_name ${inst}_clk_delay -net_name ${inst}_clk_delay]
+      -load_pins [get_pins $inst/clk] -location $location -buffer_name ${inst}_clk_delay -net_name ${inst}_clk_delay_net]
     set best ""
     foreach cell $delay_cells {
       replace_cell $buffer $cell
