@@ -46,7 +46,9 @@
       "tb/mmu_tb_l2.sv",
       "tb/mmu_tb.sv"
     ],
-    "inc": [],
+    "inc": [
+      "tb"
+    ],
     "data": [
       "tests/cases"
     ],
@@ -63,7 +65,8 @@
       "+test=axi_sweep",
       "+test=invalidate",
       "+test=stress +seed=3",
-      "+test=ports"
+      "+test=ports",
+      "+test=walker"
     ]
   },
   "spec": "doc/partitions.rst",

@@ -261,6 +261,8 @@ module mmu_tb;
     bit ordered;
     int bound;
     int line;
+    int reads;
+    int cas;
   } item_t;
 
   typedef struct {
@@ -269,6 +271,14 @@ module mmu_tb;
     bit in_window;
     longint accepted;
     item_t item;
+    bit resident;
+    longint inv_mark;
+    int reset_mark;
+    longint reads_at;
+    longint cas_at;
+    longint tables_mark;
+    bit walks_leaf;
+    bit [52:0] leaf;
   } slot_t;
 
   item_t port_queue [2][$];
@@ -320,6 +330,11 @@ module mmu_tb;
   longint inv_abandoned = 0;
   bit inv_timeout_reported = 1'b0;
 
+  // an accepted invalidation may have restarted the walk of a lookup that is
+  // still outstanding
+  bit restart_possible = 1'b0;
+  bit ready_check = 1'b0;
+
   function automatic item_t make_item(bit [39:0] epn, bit [19:0] pid, bit [11:0] lpid,
                                       bit [1:0] acc, bit priv);
     item_t item;
@@ -334,6 +349,8 @@ module mmu_tb;
     item.ordered = 1'b0;
     item.bound = 0;
     item.line = -1;
+    item.reads = -1;
+    item.cas = -1;
     return item;
   endfunction
 
@@ -495,6 +512,186 @@ module mmu_tb;
     return (seen & mask) == (expected & mask);
   endfunction
 
+  //
+  // translations known to be resident
+  //
+
+  // An entry is known to be resident from the response of the walk that
+  // filled it until an invalidation that may cover it, a core reset, or a
+  // fill of another page into its set while the set may be full. set_pages
+  // holds every page that a set may hold, so it only grows between
+  // invalidations, and a fill of a page outside it may evict any of them.
+  bit [RSP_W-1:0] resident_rsp [bit [71:0]];
+  bit [71:0] set_pages [BANKS * SETS][$];
+
+  // page tables changed by a remap or a PTCR write
+  longint tables_epoch = 0;
+
+  // lookups that may walk, counted by the word of their leaf, and the cycle
+  // in which the last of them was answered
+  int leaf_walkers [bit [52:0]];
+  longint leaf_walk_end [bit [52:0]];
+
+  // the last fill that may have evicted a page
+  longint evicted_cycle [bit [71:0]];
+
+  // A fill of another page of the set may evict a resident page before its
+  // lookup reads the set, and its response may wait in a return queue, so a
+  // resident lookup is judged a while after its response.
+  localparam int RESIDENT_DELAY = 40;
+
+  typedef struct {
+    int port;
+    item_t item;
+    bit [RSP_W-1:0] rsp;
+    slot_t slot;
+    longint latency;
+    longint due;
+  } resident_check_t;
+
+  resident_check_t resident_checks [$];
+  longint resident_checked = 0;
+
+  function automatic bit [71:0] page_key(bit [REQ_W-1:0] r);
+    return {r[REQ_LPID +: 12], r[REQ_PID +: 20], r[REQ_EPN +: 40]};
+  endfunction
+
+  function automatic void record_fill(bit [71:0] key, bit [RSP_W-1:0] rsp, bit known);
+    int set_key;
+    bit present;
+    set_key = int'(key[9:0]);
+    present = 1'b0;
+    foreach (set_pages[set_key][i]) if (set_pages[set_key][i] == key) present = 1'b1;
+    if (!present) begin
+      if (set_pages[set_key].size() >= WAYS) begin
+        foreach (set_pages[set_key][i]) begin
+          resident_rsp.delete(set_pages[set_key][i]);
+          evicted_cycle[set_pages[set_key][i]] = cycle_now;
+        end
+      end
+      set_pages[set_key].push_back(key);
+    end
+    rsp[RSP_TAG +: 6] = '0;
+    if (known) resident_rsp[key] = rsp;
+    else resident_rsp.delete(key);
+  endfunction
+
+  // A bank clears a way of the sets that an address invalidation visits when
+  // its tag matches above the larger of the two page sizes, so a 1 GB entry
+  // can go with a piece of its page that the range leaves out. The pages a
+  // set may hold lose only those inside the range.
+  function automatic void resident_invalidate(bit [127:0] inv);
+    bit [71:0] doomed [$];
+    bit [71:0] key;
+    bit [39:0] epn;
+    bit [1:0] kind;
+    bit [1:0] size;
+    int shift;
+    bit scope;
+    bit visited;
+    kind = inv[INV_KIND +: 2];
+    size = inv[INV_SIZE +: 2];
+    epn = inv[INV_EPN +: 40];
+    case (size)
+      SIZE_4K: shift = 0;
+      SIZE_64K: shift = 4;
+      SIZE_2M: shift = 9;
+      default: shift = 18;
+    endcase
+    foreach (resident_rsp[k]) begin
+      scope = kind == INV_ALL || (k[71:60] == inv[INV_LPID +: 12]
+                                  && (kind == INV_PARTITION || k[59:40] == inv[INV_PID +: 20]));
+      if (scope && kind == INV_ADDR) begin
+        case (size)
+          SIZE_4K: visited = k[9:0] == epn[9:0];
+          SIZE_64K: visited = k[9:4] == epn[9:4];
+          SIZE_2M: visited = k[9] == epn[9];
+          default: visited = 1'b1;
+        endcase
+        if (size == SIZE_1G || resident_rsp[k][RSP_SIZE +: 2] == SIZE_1G) scope = visited && k[39:18] == epn[39:18];
+        else scope = visited && k[39:10] == epn[39:10];
+      end
+      if (scope) doomed.push_back(k);
+    end
+    foreach (doomed[i]) resident_rsp.delete(doomed[i]);
+    for (int s = 0; s < BANKS * SETS; s++) begin
+      for (int i = set_pages[s].size() - 1; i >= 0; i--) begin
+        key = set_pages[s][i];
+        scope = kind == INV_ALL || (key[71:60] == inv[INV_LPID +: 12]
+                                    && (kind == INV_PARTITION || (key[59:40] == inv[INV_PID +: 20]
+                                        && (kind == INV_PROCESS || (key[39:0] >> shift) == (inv[INV_EPN +: 40] >> shift)))));
+        if (scope) set_pages[s].delete(i);
+      end
+    end
+  endfunction
+
+  function automatic void resident_clear();
+    resident_rsp.delete();
+    for (int s = 0; s < BANKS * SETS; s++) set_pages[s] = {};
+  endfunction
+
+  // A lookup must hit when its page is known to be resident and allows the
+  // access, and no invalidation or remap is open.
+  function automatic bit resident_expected(int p, bit [REQ_W-1:0] r);
+    bit [71:0] key;
+    bit [RSP_W-1:0] rsp;
+    bit [1:0] acc;
+    key = page_key(r);
+    acc = r[REQ_ACC +: 2];
+    if (!powered || !rst_n || core_high_edges < RELEASE_OPEN_EDGE + 2) return 1'b0;
+    if (transition_open || inv_outstanding || inv_queue.size() > 0) return 1'b0;
+    if (!resident_rsp.exists(key)) return 1'b0;
+    rsp = resident_rsp[key];
+    if (!allowed(rsp[RSP_PERM +: 4], acc, r[REQ_PRIV])) return 1'b0;
+    if (acc == ACC_STORE && !rsp[RSP_CHG]) return 1'b0;
+    for (int q = 0; q < 2; q++) begin
+      for (int t = 0; t < tag_count; t++) begin
+        if (slots[q][t].outstanding && slots[q][t].tables_mark != tables_epoch) return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  // a resident page answers from the bank, so no walk reads its leaf
+  function automatic void check_resident(int p, item_t item, bit [RSP_W-1:0] rsp, slot_t slot, longint latency);
+    bit [71:0] key;
+    bit [RSP_W-1:0] kept;
+    bit [RSP_W-1:0] mask;
+    walk_t w;
+    bit [REQ_W-1:0] r;
+    r = item.req;
+    key = page_key(r);
+    if (slot.inv_mark != inv_accept_count || slot.reset_mark != core_resets) return;
+    if (!resident_rsp.exists(key)) return;
+    if (evicted_cycle.exists(key) && evicted_cycle[key] >= slot.accepted) return;
+    kept = resident_rsp[key];
+    resident_checked++;
+    mask = '0;
+    mask[RSP_USED-1:RSP_RPN] = '1;
+    if (!kept[RSP_CHG]) mask[RSP_CHG] = 1'b0;
+    if (rsp[RSP_STATUS +: 2] != ST_OK || (rsp & mask) != (kept & mask)) begin
+      fail($sformatf("%s: resident page answered %s, installed %s", describe(p, item, latency), show_rsp(rsp),
+                     show_rsp(kept)));
+      return;
+    end
+    w = walk(ptcr_now, r[REQ_EPN +: 40], r[REQ_PID +: 20], r[REQ_LPID +: 12], r[REQ_ACC +: 2], r[REQ_PRIV], 1'b0);
+    if (!w.has_leaf || !request_cycle.exists(w.leaf) || request_cycle[w.leaf] < slot.accepted) return;
+    if (request_cycle[w.leaf] > slot.accepted + latency) return;
+    if (leaf_walkers.exists(w.leaf) && leaf_walkers[w.leaf] > 0) return;
+    if (leaf_walk_end.exists(w.leaf) && leaf_walk_end[w.leaf] >= slot.accepted) return;
+    fail($sformatf("%s: resident page walked, its leaf was read in cycle %0d", describe(p, item, latency),
+                   request_cycle[w.leaf]));
+  endfunction
+
+  function automatic void leaf_walk_done(int p, int tag);
+    bit [52:0] leaf;
+    if (!slots[p][tag].walks_leaf) return;
+    leaf = slots[p][tag].leaf;
+    if (leaf_walkers.exists(leaf) && leaf_walkers[leaf] > 0) leaf_walkers[leaf]--;
+    leaf_walk_end[leaf] = cycle_now;
+    slots[p][tag].walks_leaf = 1'b0;
+  endfunction
+
   function automatic void check_response(int p, bit [RSP_W-1:0] rsp);
     bit [5:0] tag;
     item_t item;
@@ -533,6 +730,23 @@ module mmu_tb;
     end
     if (!item.no_ref) check_reference(p, item, rsp, transition_open, slots[p][tag].accepted, latency);
 
+    // L2 requests of a lookup answered alone
+    if (item.reads >= 0 && l2_reads - slots[p][tag].reads_at != item.reads)
+      fail($sformatf("%s: %0d L2 reads, the caches allow exactly %0d", describe(p, item, latency),
+                     l2_reads - slots[p][tag].reads_at, item.reads));
+    if (item.cas >= 0 && l2_cas - slots[p][tag].cas_at != item.cas)
+      fail($sformatf("%s: %0d compare-and-swap requests, expected %0d", describe(p, item, latency),
+                     l2_cas - slots[p][tag].cas_at, item.cas));
+
+    // resident pages, and what the response installed
+    if (slots[p][tag].resident && slots[p][tag].inv_mark == inv_accept_count && slots[p][tag].reset_mark == core_resets)
+      resident_checks.push_back('{p, item, rsp, slots[p][tag], latency, cycle_now + RESIDENT_DELAY});
+    leaf_walk_done(p, tag);
+    if (rsp[RSP_STATUS +: 2] == ST_OK)
+      record_fill(page_key(item.req), rsp, slots[p][tag].inv_mark == inv_accept_count && !inv_outstanding
+                  && slots[p][tag].reset_mark == core_resets && !transition_open
+                  && slots[p][tag].tables_mark == tables_epoch);
+
     if (latency == HIT_LATENCY) hits_seen++;
     if (latency > max_latency) max_latency = latency;
     if (slots[p][tag].in_window) begin
@@ -548,12 +762,30 @@ module mmu_tb;
   function automatic void accept_lookup(int p);
     item_t item;
     bit [5:0] tag;
+    walk_t w;
     item = port_queue[p].pop_front();
     tag = item.req[REQ_TAG +: 6];
     if (!slots[p][tag].busy || slots[p][tag].outstanding) fail($sformatf("bench: tag %0d of port %0d in use", tag, p));
+    slots[p][tag].resident = resident_expected(p, item.req);
     slots[p][tag].outstanding = 1'b1;
     slots[p][tag].accepted = cycle_now;
     slots[p][tag].in_window = window_active;
+    slots[p][tag].inv_mark = inv_accept_count;
+    slots[p][tag].reset_mark = core_resets;
+    slots[p][tag].reads_at = l2_reads;
+    slots[p][tag].cas_at = l2_cas;
+    slots[p][tag].tables_mark = tables_epoch;
+    slots[p][tag].walks_leaf = 1'b0;
+    if (!slots[p][tag].resident) begin
+      w = walk(ptcr_now, item.req[REQ_EPN +: 40], item.req[REQ_PID +: 20], item.req[REQ_LPID +: 12],
+               item.req[REQ_ACC +: 2], item.req[REQ_PRIV], 1'b0);
+      if (w.has_leaf) begin
+        slots[p][tag].walks_leaf = 1'b1;
+        slots[p][tag].leaf = w.leaf;
+        if (!leaf_walkers.exists(w.leaf)) leaf_walkers[w.leaf] = 0;
+        leaf_walkers[w.leaf]++;
+      end
+    end
     if (item.ordered) order_queue[p].push_back(tag);
     outstanding[p]++;
     accepted_total[p]++;
@@ -566,6 +798,7 @@ module mmu_tb;
     for (int p = 0; p < 2; p++) begin
       for (int t = 0; t < tag_count; t++) begin
         if (slots[p][t].outstanding) begin
+          leaf_walk_done(p, t);
           slots[p][t].busy = 1'b0;
           slots[p][t].outstanding = 1'b0;
         end
@@ -583,6 +816,7 @@ module mmu_tb;
     if (!transition_open) old_words.delete();
     if (!old_words.exists(byte_addr[55:3])) old_words[byte_addr[55:3]] = read_word(byte_addr[55:3], 1'b0);
     memory[byte_addr[55:3]] = data;
+    tables_epoch++;
     transition_open = 1'b1;
     transition_inv_accepted = 1'b0;
   endfunction
@@ -630,6 +864,8 @@ module mmu_tb;
         $display("cycle %0d: core reset drops %0d lookups", cycle_now, outstanding[0] + outstanding[1]);
       end
       abandon_lookups();
+      resident_clear();
+      resident_checks = {};
       if (inv_outstanding) begin
         inv_outstanding = 1'b0;
         inv_abandoned++;
@@ -688,6 +924,11 @@ module mmu_tb;
       end
       if (inv_outstanding && inv_ready && rst_n)
         fail($sformatf("inv_ready high while the invalidation accepted in cycle %0d is not done", inv_accepted_cycle));
+      if (outstanding[0] + outstanding[1] == 0) restart_possible = 1'b0;
+      if (ready_check && !inv_outstanding && !inv_ready && !restart_possible && rst_n && core_high_edges > RELEASE_OPEN_EDGE + 4
+          && cycle_now > inv_done_cycle)
+        fail($sformatf("inv_ready low with no invalidation outstanding and no walk restarted, %0d cycles after inv_done",
+                       cycle_now - inv_done_cycle));
       if (inv_outstanding && !inv_timeout_reported && cycle_now - inv_accepted_cycle > INV_TIMEOUT) begin
         fail("invalidation not done in time");
         inv_timeout_reported = 1'b1;
@@ -696,7 +937,16 @@ module mmu_tb;
     if (inv_valid && inv_ready && inv_queue.size() > 0) begin
       if (powered && core_closed_at(LOOKUP_CLOSED_EDGE)) fail($sformatf("invalidation accepted while the core is in reset, %s", core_edge()));
       if (!rst_n) entry_activity = 1'b1;
-      void'(inv_queue.pop_front());
+      for (int q = 0; q < 2; q++) begin
+        for (int t = 0; t < tag_count; t++) begin
+          if (slots[q][t].outstanding && (inv_queue[0][INV_KIND +: 2] == INV_ALL
+              || (slots[q][t].item.req[REQ_LPID +: 12] == inv_queue[0][INV_LPID +: 12]
+                  && (inv_queue[0][INV_KIND +: 2] == INV_PARTITION
+                      || slots[q][t].item.req[REQ_PID +: 20] == inv_queue[0][INV_PID +: 20]))))
+            restart_possible = 1'b1;
+        end
+      end
+      resident_invalidate(inv_queue.pop_front());
       inv_outstanding = 1'b1;
       inv_accepted_cycle = cycle_now;
       inv_accept_count++;
@@ -733,6 +983,12 @@ module mmu_tb;
         if (s_axi_wvalid && s_axi_wready) fail($sformatf("AXI write data accepted while the core is in reset, %s", core_edge()));
         if (s_axi_arvalid && s_axi_arready) fail($sformatf("AXI read address accepted while the core is in reset, %s", core_edge()));
       end
+    end
+
+    while (resident_checks.size() > 0 && resident_checks[0].due <= cycle_now) begin
+      check_resident(resident_checks[0].port, resident_checks[0].item, resident_checks[0].rsp, resident_checks[0].slot,
+                     resident_checks[0].latency);
+      void'(resident_checks.pop_front());
     end
 
     // lookups that never return
@@ -1053,6 +1309,7 @@ module mmu_tb;
     reg_write(REG_PTCR_LO, value[31:0]);
     reg_write(REG_PTCR_HI, value[63:32]);
     ptcr_now = value;
+    tables_epoch++;
   endtask
 
   task automatic clear_counters();
@@ -1452,6 +1709,8 @@ module mmu_tb;
           item.ordered = 1'b0;
           item.bound = 0;
           item.line = i;
+          item.reads = -1;
+          item.cas = -1;
           p = int'(flags[0]);
           tag = item.req[REQ_TAG +: 6];
           send_tagged(p, item);
@@ -1481,6 +1740,7 @@ module mmu_tb;
               if (line[64 + b] && line[11:0] == REG_PTCR_LO) ptcr_now[8 * b +: 8] = line[32 + 8 * b +: 8];
               if (line[64 + b] && line[11:0] == REG_PTCR_HI) ptcr_now[32 + 8 * b +: 8] = line[32 + 8 * b +: 8];
             end
+            if (line[11:0] == REG_PTCR_LO || line[11:0] == REG_PTCR_HI) tables_epoch++;
           end
         end
         OP_REG_READ: begin
@@ -2049,6 +2309,374 @@ module mmu_tb;
     wait_idle();
   endtask
 
+
+  //
+  // page tables of the walker test, above 64 GB
+  //
+
+  localparam bit [63:0] TREE_BASE = 64'h0000_0010_0000_0000;
+  localparam int TREE_PATS = 4;
+  localparam int TREE_PRTS = 4;
+  localparam int TREE_ROOT_SIZE = 13;
+  localparam int TREE_LEVEL_SIZE = 9;
+
+  bit [63:0] tree_next = TREE_BASE;
+  bit [63:0] tree_part = '0;
+  int tree_rpn = 0;
+
+  // tables are aligned to their own size
+  function automatic bit [63:0] tree_alloc(int bytes);
+    bit [63:0] addr;
+    addr = (tree_next + 64'(bytes) - 1) & ~(64'(bytes) - 1);
+    tree_next = addr + 64'(bytes);
+    return addr;
+  endfunction
+
+  function automatic bit [63:0] tree_ptcr();
+    if (tree_part == 0) tree_part = tree_alloc(4096);
+    return tree_part | TREE_PATS;
+  endfunction
+
+  // the table below a directory entry, made when the entry is not valid
+  function automatic bit [63:0] tree_table(bit [63:0] entry_addr, int size);
+    bit [63:0] word;
+    bit [63:0] table_addr;
+    word = peek(entry_addr);
+    if (word[PTE_VALID]) return word & 64'h00ff_ffff_ffff_ff00;
+    table_addr = tree_alloc((8 << size) < 256 ? 256 : 8 << size);
+    poke(entry_addr, (64'd1 << PTE_VALID) | table_addr | 64'(size));
+    return table_addr;
+  endfunction
+
+  function automatic bit [63:0] tree_leaf_addr(bit [11:0] lpid, bit [19:0] pid, bit [39:0] epn);
+    bit [63:0] part_entry;
+    bit [63:0] word;
+    bit [63:0] process_table;
+    bit [63:0] level_table;
+    void'(tree_ptcr());
+    part_entry = tree_part | (64'(lpid) << 3);
+    word = peek(part_entry);
+    if (!word[PTE_VALID]) begin
+      process_table = tree_alloc(4096);
+      poke(part_entry, (64'd1 << PTE_VALID) | process_table | TREE_PRTS);
+    end else begin
+      process_table = word & 64'h00ff_ffff_ffff_f000;
+    end
+    level_table = tree_table(process_table | (64'(pid) << 3), TREE_ROOT_SIZE);
+    level_table = tree_table(level_table | (64'(epn[39:27]) << 3), TREE_LEVEL_SIZE);
+    level_table = tree_table(level_table | (64'(epn[26:18]) << 3), TREE_LEVEL_SIZE);
+    level_table = tree_table(level_table | (64'(epn[17:9]) << 3), TREE_LEVEL_SIZE);
+    return level_table | (64'(epn[8:0]) << 3);
+  endfunction
+
+  // a 4 KB page with its own real page; returns the leaf's byte address
+  function automatic bit [63:0] tree_map(bit [11:0] lpid, bit [19:0] pid, bit [39:0] epn, bit [3:0] perm,
+                                         bit ref_bit, bit chg_bit, bit valid = 1'b1);
+    bit [63:0] leaf_addr;
+    bit [63:0] word;
+    leaf_addr = tree_leaf_addr(lpid, pid, epn);
+    tree_rpn++;
+    word = '0;
+    word[PTE_VALID] = valid;
+    word[PTE_LEAF] = 1'b1;
+    word[61:56] = 6'(tree_rpn);
+    word[55:12] = 44'h9_0000_0000 | 44'(tree_rpn);
+    word[PTE_REF] = ref_bit;
+    word[PTE_CHG] = chg_bit;
+    word[3:0] = perm;
+    poke(leaf_addr, word);
+    return leaf_addr;
+  endfunction
+
+  // one lookup alone, with the L2 reads and swaps its walk must make
+  task automatic lookup_alone(int p, bit [39:0] epn, bit [19:0] pid, bit [11:0] lpid, bit [1:0] acc, int reads,
+                              int cas = 0);
+    item_t item;
+    item = make_item(epn, pid, lpid, acc, 1'b1);
+    item.reads = reads;
+    item.cas = cas;
+    item.expect_hit = reads == 0 && cas == 0;
+    send(p, item);
+    wait_idle();
+    repeat (6) @(posedge clk);
+  endtask
+
+  function automatic bit [39:0] region_epn(int region, int page);
+    return (40'(region) << 27) | (40'(region) << 18) | (40'(region) << 9) | 40'(page);
+  endfunction
+
+  task automatic check_word(bit [63:0] addr, bit [63:0] expected, string what);
+    if (peek(addr) != expected) fail($sformatf("%s: leaf at %h holds %h, expected %h", what, addr, peek(addr), expected));
+  endtask
+
+  task automatic expect_no_done(int cycles, string what);
+    repeat (cycles) begin
+      @(posedge clk);
+      if (inv_done) fail($sformatf("inv_done while %s", what));
+    end
+  endtask
+
+  task automatic test_walker();
+    localparam bit [3:0] RWX = 4'b0111;
+    bit [11:0] lpid;
+    bit [63:0] leaf;
+    bit [63:0] word;
+    bit [63:0] ptcr_copy;
+    bit [39:0] epn;
+    item_t item;
+    longint started;
+    longint reads_before;
+    int took;
+    int sets;
+    bit streaming;
+    max_cycles = 60000;
+    start_up();
+    lpid = 12'd3;
+    l2_latency_min = 2;
+    l2_latency_max = 8;
+    l2_ready_percent = 100;
+
+    // own tables: processes 1 to 9 of partition 3, region i of process i
+    for (int pid = 1; pid <= 9; pid++) begin
+      for (int page = 0; page < 16; page++) void'(tree_map(lpid, 20'(pid), region_epn(pid, page), RWX, 1'b1, 1'b1));
+      void'(tree_map(lpid, 20'(pid), region_epn(pid, 0) ^ 40'h200, RWX, 1'b1, 1'b1));
+    end
+    set_ptcr(tree_ptcr());
+    invalidate(invalidation(INV_ALL, 0, 0, 0, 0));
+    wait_inv_done();
+
+    // process-table cache: eight processes stay cached, and the walk cache
+    // leaves one leaf read in a region already walked
+    for (int pid = 1; pid <= 8; pid++) lookup_alone(pid % 2, region_epn(pid, 0), 20'(pid), lpid, ACC_LOAD, 6);
+    for (int pid = 1; pid <= 8; pid++) lookup_alone(pid % 2, region_epn(pid, 1), 20'(pid), lpid, ACC_LOAD, 1);
+    for (int pid = 1; pid <= 8; pid++) lookup_alone(pid % 2, region_epn(pid, 0), 20'(pid), lpid, ACC_FETCH, 0);
+
+    // upper walk-cache entries: another leaf table of a walked 1 GB region,
+    // beside a region that differs only above the upper index
+    lookup_alone(0, region_epn(1, 0) ^ 40'h200, 20'd1, lpid, ACC_LOAD, 2);
+    void'(tree_map(lpid, 20'd1, region_epn(1, 0) ^ 40'h100_0000, RWX, 1'b1, 1'b1));
+    void'(tree_map(lpid, 20'd1, region_epn(1, 0) ^ 40'h100_5000, RWX, 1'b1, 1'b1));
+    void'(tree_map(lpid, 20'd1, region_epn(1, 0) ^ 40'h5000, RWX, 1'b1, 1'b1));
+    tables_epoch++;
+    lookup_alone(1, region_epn(1, 0) ^ 40'h100_0000, 20'd1, lpid, ACC_LOAD, 4);
+    lookup_alone(1, region_epn(1, 0) ^ 40'h100_5000, 20'd1, lpid, ACC_LOAD, 2);
+    lookup_alone(0, region_epn(1, 0) ^ 40'h5000, 20'd1, lpid, ACC_LOAD, 2);
+    void'(tree_map(lpid, 20'd5, region_epn(5, 0) ^ 40'h200_0000, RWX, 1'b1, 1'b1));
+    void'(tree_map(lpid, 20'd5, region_epn(5, 0) ^ 40'h200_5000, RWX, 1'b1, 1'b1));
+    void'(tree_map(lpid, 20'd5, region_epn(5, 0) ^ 40'h5000, RWX, 1'b1, 1'b1));
+    tables_epoch++;
+    lookup_alone(1, region_epn(5, 0) ^ 40'h200_0000, 20'd5, lpid, ACC_LOAD, 4);
+    lookup_alone(1, region_epn(5, 0) ^ 40'h200_5000, 20'd5, lpid, ACC_LOAD, 2);
+    lookup_alone(0, region_epn(5, 0) ^ 40'h5000, 20'd5, lpid, ACC_LOAD, 2);
+
+    // a PTCR write that keeps its fields keeps the process-table cache
+    reg_write(REG_PTCR_LO, ptcr_now[31:0]);
+    reg_write(REG_PTCR_HI, ptcr_now[63:32] | 32'hff00_0000);
+    ptcr_now[63:56] = 8'hff;
+    lookup_alone(0, region_epn(2, 2), 20'd2, lpid, ACC_LOAD, 1);
+
+    // a PTCR write to a copy of the partition table clears it, alone
+    ptcr_copy = tree_alloc(4096);
+    for (int i = 0; i < 16; i++) poke(ptcr_copy | 64'(i << 3), peek(tree_part | 64'(i << 3)));
+    reg_write(REG_PTCR_LO, ptcr_copy[31:0] | TREE_PATS);
+    ptcr_now[31:0] = ptcr_copy[31:0] | TREE_PATS;
+    tables_epoch++;
+    repeat (4) @(posedge clk);
+    lookup_alone(1, region_epn(3, 2), 20'd3, lpid, ACC_LOAD, 3);
+    lookup_alone(1, region_epn(3, 3), 20'd3, lpid, ACC_LOAD, 1);
+    lookup_alone(0, region_epn(4, 2), 20'd4, lpid, ACC_LOAD, 3);
+
+    // a process invalidation clears the process's cached table entries
+    // wherever its address field points
+    invalidate(invalidation(INV_PROCESS, 0, 40'hff_ffff_ffff, 20'd4, lpid));
+    wait_inv_done();
+    lookup_alone(0, region_epn(4, 3), 20'd4, lpid, ACC_LOAD, 6);
+    lookup_alone(1, region_epn(3, 4), 20'd3, lpid, ACC_LOAD, 1);
+    invalidate(invalidation(INV_PARTITION, 0, 40'hff_ffff_ffff, 20'd5, lpid));
+    wait_inv_done();
+    lookup_alone(1, region_epn(5, 4), 20'd5, lpid, ACC_LOAD, 6);
+    lookup_alone(0, region_epn(5, 5), 20'd5, lpid, ACC_LOAD, 1);
+
+    // every bank loses the entries of an invalidated process
+    for (int page = 0; page < 16; page++) lookup_alone(page % 2, region_epn(6, page), 20'd6, lpid, ACC_LOAD, -1);
+    invalidate(invalidation(INV_PROCESS, 0, 40'hff_ffff_ffff, 20'd6, lpid));
+    wait_inv_done();
+    lookup_alone(0, region_epn(6, 0), 20'd6, lpid, ACC_LOAD, 6);
+    for (int page = 1; page < 16; page++) lookup_alone(page % 2, region_epn(6, page), 20'd6, lpid, ACC_LOAD, 1);
+
+    // an address invalidation removes the walk-cache entries above its page
+    lookup_alone(0, region_epn(7, 0), 20'd7, lpid, ACC_LOAD, 6);
+    lookup_alone(0, region_epn(7, 1), 20'd7, lpid, ACC_LOAD, 1);
+    invalidate(invalidation(INV_ADDR, SIZE_4K, region_epn(7, 9), 20'd7, lpid));
+    wait_inv_done();
+    lookup_alone(1, region_epn(7, 9), 20'd7, lpid, ACC_LOAD, 4);
+    lookup_alone(1, region_epn(7, 0), 20'd7, lpid, ACC_LOAD, 0);
+
+    // pages that share the tag bits above bit 29 in one set of bank 1 miss
+    epn = region_epn(8, 'hf1);
+    for (int k = 0; k < 5; k++) void'(tree_map(lpid, 20'd8, epn ^ 40'((k + 1) << 13), RWX, 1'b1, 1'b1));
+    tables_epoch++;
+    for (int k = 0; k < 4; k++) lookup_alone(k % 2, epn ^ 40'((k + 1) << 13), 20'd8, lpid, ACC_LOAD, k == 0 ? 6 : 2);
+    invalidate(invalidation(INV_ADDR, SIZE_4K, epn ^ 40'(5 << 13), 20'd8, lpid));
+    wait_inv_done();
+    for (int k = 0; k < 4; k++) lookup_alone(1, epn ^ 40'((k + 1) << 13), 20'd8, lpid, ACC_FETCH, 0);
+    lookup_alone(0, epn ^ 40'(5 << 13), 20'd8, lpid, ACC_LOAD, 4);
+
+    // reference and change bits by compare-and-swap, in the L2 image
+    leaf = tree_map(lpid, 20'd2, region_epn(2, 8), RWX, 1'b0, 1'b0);
+    word = peek(leaf);
+    tables_epoch++;
+    lookup_alone(0, region_epn(2, 0), 20'd2, lpid, ACC_LOAD, 6);
+    lookup_alone(0, region_epn(2, 8), 20'd2, lpid, ACC_LOAD, 1, 1);
+    check_word(leaf, word | (64'd1 << PTE_REF), "after a load");
+    lookup_alone(1, region_epn(2, 8), 20'd2, lpid, ACC_LOAD, 0, 0);
+    lookup_alone(1, region_epn(2, 8), 20'd2, lpid, ACC_STORE, 1, 1);
+    check_word(leaf, word | (64'd1 << PTE_REF) | (64'd1 << PTE_CHG), "after a store");
+    lookup_alone(0, region_epn(2, 8), 20'd2, lpid, ACC_STORE, 0, 0);
+    leaf = tree_map(lpid, 20'd2, region_epn(2, 9), RWX, 1'b0, 1'b0);
+    word = peek(leaf);
+    lookup_alone(1, region_epn(2, 9), 20'd2, lpid, ACC_STORE, 1, 1);
+    check_word(leaf, word | (64'd1 << PTE_REF) | (64'd1 << PTE_CHG), "after a first store");
+    leaf = tree_map(lpid, 20'd2, region_epn(2, 10), RWX, 1'b1, 1'b0);
+    word = peek(leaf);
+    lookup_alone(0, region_epn(2, 10), 20'd2, lpid, ACC_LOAD, 1, 0);
+    check_word(leaf, word, "after a load of a referenced page");
+    leaf = tree_map(lpid, 20'd2, region_epn(2, 11), 4'b0101, 1'b0, 1'b0);
+    word = peek(leaf);
+    lookup_alone(1, region_epn(2, 11), 20'd2, lpid, ACC_STORE, 1, 0);
+    check_word(leaf, word, "after a refused store");
+
+    // two equal misses join one walk, a third after the result is taken
+    // starts its own; misses that differ in access or privilege do not join
+    leaf = tree_map(lpid, 20'd2, region_epn(2, 12), RWX, 1'b1, 1'b1, 1'b0);
+    tables_epoch++;
+    for (int round = 0; round < 3; round++) begin
+      reads_before = l2_reads;
+      l2_mute = 1'b1;
+      send(0, make_item(region_epn(2, 12), 20'd2, lpid, ACC_LOAD, 1'b1));
+      repeat (20) @(posedge clk);
+      send(round == 2 ? 0 : 1, make_item(region_epn(2, 12), 20'd2, lpid, round == 1 ? ACC_STORE : ACC_LOAD,
+                                         round != 2));
+      repeat (30) @(posedge clk);
+      l2_mute = 1'b0;
+      wait_idle();
+      if (l2_reads - reads_before != (round == 0 ? 1 : 2))
+        fail($sformatf("two misses to one page, round %0d: %0d leaf reads, expected %0d", round,
+                       l2_reads - reads_before, round == 0 ? 1 : 2));
+      lookup_alone(1, region_epn(2, 12), 20'd2, lpid, ACC_LOAD, 1);
+    end
+
+    // a marked walk holds inv_done until its read returns and it restarts
+    for (int round = 0; round < 2; round++) begin
+      l2_mute = 1'b1;
+      reads_before = l2_reads;
+      send(round, make_item(region_epn(9, round), 20'd9, lpid, ACC_LOAD, 1'b0));
+      while (l2_reads == reads_before) @(posedge clk);
+      inv_queue.push_back(invalidation(round == 0 ? INV_ADDR : INV_PROCESS, SIZE_4K, region_epn(9, 15), 20'd9, lpid));
+      expect_no_done(150, "a marked walk waits for its read");
+      l2_mute = 1'b0;
+      wait_inv_done();
+      wait_idle();
+    end
+
+    // the last commands of an invalidation wait in a full bank queue behind
+    // lookups of that bank in every cycle, among them lookups of the page
+    // whose set is the last one visited
+    epn = region_epn(2, 0) | 40'h3ff;
+    leaf = tree_map(lpid, 20'd2, epn, RWX, 1'b1, 1'b1);
+    tables_epoch++;
+    lookup_alone(0, epn, 20'd2, lpid, ACC_LOAD, -1);
+    for (int page = 3; page < 16; page += 4) lookup_alone(1, region_epn(3, page), 20'd3, lpid, ACC_LOAD, -1);
+    for (int round = 0; round < 2; round++) begin
+      word = peek(leaf);
+      word[55:12] = word[55:12] ^ 44'h100;
+      remap(leaf, word);
+      streaming = 1'b1;
+      fork
+        while (streaming) begin
+          if (port_queue[1].size() < 2) begin
+            if (chance(30)) void'(try_send(1, make_item(epn, 20'd2, lpid, ACC_LOAD, 1'b1)));
+            else void'(try_send(1, make_item(region_epn(3, 3 + 4 * below(4)), 20'd3, lpid, ACC_LOAD, 1'b1)));
+          end
+          @(posedge clk);
+        end
+        begin
+          repeat (20) @(posedge clk);
+          invalidate(invalidation(INV_ADDR, round == 0 ? SIZE_1G : SIZE_2M, epn, 20'd2, lpid));
+          wait_inv_done();
+          send(1, make_item(epn, 20'd2, lpid, ACC_LOAD, 1'b1));
+          repeat (40) @(posedge clk);
+          streaming = 1'b0;
+        end
+      join
+      wait_idle();
+    end
+
+    // invalidation times follow the command counts of each kind
+    for (int kind = 0; kind < 6; kind++) begin
+      started = cycle_now;
+      case (kind)
+        0: invalidate(invalidation(INV_ADDR, SIZE_4K, region_epn(1, 3), 20'd1, lpid));
+        1: invalidate(invalidation(INV_ADDR, SIZE_64K, region_epn(1, 3), 20'd1, lpid));
+        2: invalidate(invalidation(INV_ADDR, SIZE_2M, region_epn(1, 3), 20'd1, lpid));
+        3: invalidate(invalidation(INV_ADDR, SIZE_1G, region_epn(1, 3), 20'd1, lpid));
+        4: invalidate(invalidation(INV_PROCESS, 0, 0, 20'd1, lpid));
+        default: invalidate(invalidation(INV_ALL, 0, 0, 0, 0));
+      endcase
+      wait_inv_done();
+      took = int'(inv_done_cycle - started);
+      $display("cycle %0d: idle invalidation of kind %0d done in %0d cycles", cycle_now, kind, took);
+      case (kind)
+        0: sets = 1;
+        1: sets = 4;
+        2: sets = 128;
+        5: sets = 0;
+        default: sets = 256;
+      endcase
+      if (sets > 0 && (took < sets || took > 2 * sets + 40))
+        fail($sformatf("invalidation of kind %0d took %0d cycles for %0d sets", kind, took, sets));
+    end
+
+    // walks of every engine held at a busy L2 port
+    l2_latency_min = 1;
+    l2_latency_max = 40;
+    l2_ready_percent = 30;
+    l2_burst_permille = 20;
+    l2_burst_min = 5;
+    l2_burst_max = 40;
+    for (int round = 0; round < 30; round++) begin
+      for (int j = 0; j < 6; j++) begin
+        item = make_item(region_epn(1 + (round + j) % 9, below(16)) | 40'(below(2) << 9), 20'(1 + (round + j) % 9),
+                         lpid, 2'(below(3)), 1'b1);
+        send(j % 2, item);
+      end
+      if (round % 3 == 0) inv_queue.push_back(invalidation(2'(below(3)), 2'(below(4)), region_epn(1 + below(9), 0),
+                                                           20'(1 + below(9)), lpid));
+      repeat (between(0, 20)) @(posedge clk);
+    end
+    wait_idle();
+
+    // walks beside a stream of invalidations of another partition, which
+    // restart none of them and so never hold inv_ready low after inv_done
+    ready_check = 1'b1;
+    for (int round = 0; round < 30; round++) begin
+      for (int j = 0; j < 6; j++) begin
+        item = make_item(region_epn(1 + (round + j) % 9, below(16)) | 40'(below(2) << 9), 20'(1 + (round + j) % 9),
+                         lpid, 2'(below(3)), 1'b1);
+        send(j % 2, item);
+      end
+      for (int j = 0; j < 10; j++) begin
+        if (inv_queue.size() == 0) inv_queue.push_back(invalidation(2'(below(3)), 2'(below(2)), region_epn(below(9), 0),
+                                                                    20'(below(9)), 12'd7));
+        @(posedge clk);
+      end
+    end
+    wait_idle();
+    ready_check = 1'b0;
+  endtask
+
+  `include "mmu_tb_bank.svh"
+
   initial begin
     for (int p = 0; p < 2; p++) begin
       for (int t = 0; t < tag_count; t++) begin
@@ -2074,6 +2702,8 @@ module mmu_tb;
       "invalidate": test_invalidate();
       "stress": test_stress();
       "ports": test_ports();
+      "walker": test_walker();
+      "bank_state": test_bank_state();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
@@ -2085,6 +2715,7 @@ module mmu_tb;
     $display("invalidations: %0d accepted, %0d done, %0d cut by reset; core resets %0d, L2 requests abandoned %0d",
              inv_accept_count, inv_done_count, inv_abandoned, core_resets, l2_abandoned);
     if (old_answers > 0) $display("%0d responses carried a translation from before a remap", old_answers);
+    $display("%0d lookups of resident pages checked as hits", resident_checked);
     if (accepted_total[0] + accepted_total[1] == 0) fail("no lookup was accepted");
     if (hit_latency_errors > 3) fail($sformatf("%0d hits in all answered at another latency than %0d cycles",
                                                hit_latency_errors, HIT_LATENCY));

@@ -72,6 +72,7 @@ module mmu_tb_l2
     if (l2_trace)
       $display("cycle %0d: L2 %s id %0d addr %h cmp %h swap %h", cycle_now, l2_req_op == L2_CAS ? "cas " : "read",
                l2_req_id, {l2_req_addr, 3'b000}, l2_req_cmp, l2_req_swap);
+    request_cycle[l2_req_addr] = cycle_now;
     entry.id = l2_req_id;
     entry.op = l2_req_op;
     entry.addr = l2_req_addr;
@@ -194,7 +195,7 @@ module mmu_tb_l2
       end
 
       // next answer
-      if ((!valid_q || l2_rsp_ready) && !l2_freeze) begin
+      if ((!valid_q || l2_rsp_ready) && !l2_freeze && !l2_mute) begin
         eligible = {};
         foreach (pending[i]) begin
           if (pending[i].due <= cycle_now && (l2_out_of_order || i == 0)) eligible.push_back(i);

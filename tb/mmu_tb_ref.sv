@@ -23,9 +23,13 @@ package mmu_tb_ref;
   int l2_burst_max = 300;
   bit l2_out_of_order = 1;
   bit l2_freeze = 0;
+  bit l2_mute = 0;
   int l2_error_percent = 0;
   int l2_spurious_percent = 0;
   int l2_cas_fail_percent = 0;
+
+  // last cycle in which a request for this word was taken
+  longint request_cycle [bit [52:0]];
 
   // print every L2 transfer
   bit l2_trace = 1'b0;
