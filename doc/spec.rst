@@ -954,6 +954,13 @@ following.
      - both ports missing on new pages in every cycle against a slow L2, one port hitting in every cycle while joined misses end together, and long bursts of request ready low
    * - ``+test=ports``
      - fixed hit latency and order without contention, and the fetch port winning one bank conflict in three
+   * - ``+test=walker``
+     - page tables above 64 GB: the process-table cache (eight processes, a ``PTCR`` write alone, invalidations), L2 read counts of cold and warmed walks, walk-cache sweeps, compare-and-swap of R and C in the L2 image, the miss-queue join rule, ``inv_done`` held by a marked walk, and invalidation times beside walks of another partition
+
+Every run also checks that a lookup of a resident translation hits and issues
+no L2 read. A further run, ``+test=bank_state``, checks every set's
+pseudo-LRU order, hits and valid bits in all four banks; it is run by hand
+until it agrees with that residency check.
 
 Coverage must reach 90% of lines and branches, and the testbench must catch
 the mutants that sign-off draws. Parity and multiple-hit handling cannot be
