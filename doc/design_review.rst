@@ -49,7 +49,7 @@ Architecture review
    * - One walk-cache probe read one set for every level, so a 16 MB region competed for four ways.
      - minor
      - Two macros read at different addresses, each 64 sets of two ways, with installs as a read before the write.
-     - not covered yet
+     - bench run walker (L2 reads counted for each walk: 6 for a cold walk, 1 in a warmed leaf table, 2 in a warmed 1 GB region)
    * - With a 250 ps cap on the top's registers and 400 to 450 ps in the banks, flat skew was 130 to 200 ps while both levels met their own budgets.
      - serious
      - One arrival window for every register of both levels and both clocks, 450 ps plus or minus 50, with partition pins at most 170 ps and trees of 280 ps plus or minus 20.
@@ -85,7 +85,7 @@ Second review
    * - No invalidation cleared the process-table cache, so a changed root stayed in use.
      - serious
      - Process, partition and all-invalidations clear the matching entries, and a change of ``PTCR`` clears them all.
-     - make model, bench run directed (process-table root change and a process invalidation)
+     - make model, bench run directed (process-table root change and a process invalidation), bench run walker (a ``PTCR`` write alone clears the cache, one that changes no used field keeps it)
    * - A walk that started during an invalidation used a walk-cache entry about to be removed and filled a set that the sweep had passed.
      - serious
      - A walk-cache hit that the invalidation covers is a miss until the walk cache has finished.
