@@ -23,3 +23,9 @@ flow's finish step fills 5_route.odb anew; the stage now runs only the final rep
 the ECO. Sign-off on the ECO database (build/signoff/mmu_walker) reads the worst slew at SS as
 318.5 ps at ``u_cache/place2376/A`` (limit 320 ps). The views for the top were written again from
 this database, one corner a session.
+
+The full sign-off of this database failed only on gate simulation: with the bench's new residency
+check, the ports run fails from two of its random starts on both netlists (ERROR cycle 3301,
+a resident page answered with other fields than installed). The same run passes from reset in
+RTL. The check's eviction rule is already known to be wrong for refills, so it is the first
+suspect; the failure is listed as open and has not been diagnosed.
