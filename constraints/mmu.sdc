@@ -53,6 +53,10 @@ set_input_delay {*}$at_clk -max 610 [get_ports -filter "direction == input" l2_*
 set_input_delay {*}$at_clk -min 0 [get_ports -filter "direction == input" l2_*]
 set_output_delay {*}$at_clk -max 610 [get_ports -filter "direction == output" l2_*]
 set_output_delay {*}$at_clk -min 0 [get_ports -filter "direction == output" l2_*]
+# The walker drives the upper bit of the L2 operation and the reference bit of the swap value as
+# constants, which its timing view gives no arc, so the constants are stated here.
+set_case_analysis 0 [get_pins {u_walker/l2_req_op[1]}]
+set_case_analysis 1 [get_pins {u_walker/l2_req_swap[8]}]
 
 # invalidation port
 set_input_delay {*}$at_clk -max 555 [get_ports -filter "direction == input" inv_*]
