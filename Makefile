@@ -98,6 +98,16 @@ design_files = $(shell python3 -c "import json,sys; print(' '.join(json.load(ope
 lint:
 	$(foreach b,$(BLOCKS),verilator --lint-only -Wno-SPECIFYIGN --top-module mmu_$(b) $(call design_files,$(b)) $(MACRO_MODEL_$(b)) &&) true
 
+# parity and multiple-hit proof of the bank with free SRAM read data; the
+# mutant task must fail, and formal/mmu_bank.sby reads its bank from build/proof
+PROOF_DIR = build/proof
+.PHONY: proof
+proof:
+	mkdir -p $(PROOF_DIR)/mutant
+	sed 's/hit = b3_look && !b3_bad && /hit = b3_look \&\& /' rtl/mmu_bank.sv > $(PROOF_DIR)/mutant/mmu_bank.sv
+	! cmp -s rtl/mmu_bank.sv $(PROOF_DIR)/mutant/mmu_bank.sv
+	cd formal && sby -f -j 3 --prefix $(CURDIR)/$(PROOF_DIR)/run mmu_bank.sby prove cover mutant
+
 include mk/model.mk
 include mk/checks.mk
 include mk/ci.mk

@@ -102,6 +102,10 @@ Second review
      - serious
      - The front end keeps entry credits, taken at F2 and returned by a hit at F3 or by a miss when its entry frees.
      - bench runs stress (both ports missing on new pages in every cycle with a slow L2) and workload (eight misses held while both ports hit)
+   * - A corrupted entry or a page held in two ways cannot be made from the ports, because the block writes every SRAM itself, so a hit on a corrupted entry would pass every bench run.
+     - serious
+     - The bank clears the ways with a parity error and every matching way at the B3 edge and answers a miss with cause 2 or 3, never a hit.
+     - make proof (k-induction on ``mmu_bank`` with free SRAM read data; a bank whose hit ignores parity fails at cycle 10)
 
 Protocol models
 ---------------

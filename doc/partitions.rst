@@ -60,6 +60,15 @@ no entry matched, 1 when an entry matched but refused the access, 2 when a
 way had a parity error and 3 when more than one way matched. A way with a
 parity error, and every matching way of a multiple hit, is invalidated.
 
+Parity is checked on every valid way of the set, not only on a matching one.
+Bit 126 of the entry is even parity over bits 62:0 and bit 127 over bits
+125:63, as the walker builds them. A parity error takes precedence, so a
+lookup that meets both a parity error and a multiple hit leaves with cause 2,
+and both groups of ways are invalidated. A lookup covered by a running sweep
+leaves with cause 0 even when a way matched. A way that a fill writes after
+the lookup's B1 read keeps its valid bit. The command operations (``FILL0``,
+``INV_SET`` and ``SWEEP``) read the set without a parity check.
+
 Responses have no ready. A walk result that meets a hit of its port at F3
 waits in the front end's return queue of that port, which holds one result
 for each bank. The back end therefore keeps one return credit for each port

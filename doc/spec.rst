@@ -965,8 +965,18 @@ until it agrees with that residency check.
 Coverage must reach 90% of lines and branches, and the testbench must catch
 the mutants that sign-off draws. Parity and multiple-hit handling cannot be
 reached from the ports, because the block writes every SRAM itself. They
-are to be proved on ``mmu_bank`` with the SRAM outputs left free, and that
-proof has not been written yet. The project's
+are proved on ``mmu_bank`` by ``make proof`` (SymbiYosys with Yices), with
+the read word of every SRAM free in every cycle and the command bus held to
+its credit and fill rules. For every lookup the proof checks that a parity
+error in any valid way of the set, or a match in more than one way, gives a
+miss with cause 2 or 3, parity first, that exactly those ways are cleared at
+the B3 edge and no other valid bit, apart from a way that a fill wrote after
+the lookup's read, and that a hit returns its one matching entry unchanged
+after its parity check. The properties hold by k-induction with no depth
+bound, a cover run reaches each outcome within 13 cycles of reset, and a copy
+of the bank whose hit ignores parity must fail the proof. Resets after the
+first, the command operations, the pseudo-LRU state and the error record of
+the top are outside the proof. The project's
 own scripts cover a scan shift simulation through every chain, a four-state
 simulation in Icarus in which no control output is unknown after reset,
 flat timing across the hierarchy in all four bank placements, the SLVT

@@ -8,7 +8,7 @@ RTL_REST = $(filter-out rtl/mmu_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 
 # tools the checks need; the EDA tools come with the machine image
 ci-tools:
-	@for tool in signoff verilator iverilog yosys openroad sta python3; do \
+	@for tool in signoff verilator iverilog yosys openroad sta python3 sby yices-smt2; do \
 	  command -v $$tool >/dev/null || { echo "missing tool: $$tool"; exit 1; }; \
 	done
 	python3 -c "import pytest" 2>/dev/null || python3 -m pip install --quiet pytest

@@ -23,6 +23,7 @@ step tools make ci-tools
 step model-tests make model-test
 step lock signoff lock
 step function make ci-function
+step bank-proof make proof
 step bank-place make ci-bank-place
 step early-bank make ci-early-bank
 step early-walker make ci-early-walker
