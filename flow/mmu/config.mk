@@ -60,3 +60,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export PRE_CTS_TCL = flow/mmu/clock.tcl
 export POST_CTS_TCL = flow/mmu/cts.tcl
 export HOLD_SLACK_MARGIN = 20
+
+# global route, with the flow's repair replaced by one that keeps its buffers off the partitions
+export PRE_GLOBAL_ROUTE_TCL = flow/mmu/grt.tcl
+export POST_GLOBAL_ROUTE_TCL = flow/mmu/grt_repair.tcl
+export SKIP_INCREMENTAL_REPAIR = 1
+
+# final layout: the partitions' own layouts merged into the top's
+export ADDITIONAL_GDS = $(MMU_BANK_GDS) $(MMU_WALKER_GDS)

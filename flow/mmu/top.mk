@@ -9,6 +9,8 @@ MMU_BANK_VIEWS ?= build/flow/mmu_bank/views
 MMU_WALKER_VIEWS ?= build/flow/mmu_walker/views
 MMU_VIEW_VARS = \
   MMU_BANK_LEF=$(MMU_BANK_VIEWS)/mmu_bank.lef \
+  MMU_BANK_GDS=$(MMU_BANK_VIEWS)/mmu_bank.gds \
+  MMU_WALKER_GDS=$(MMU_WALKER_VIEWS)/mmu_walker.gds \
   MMU_BANK_LIB_SLOW=$(MMU_BANK_VIEWS)/mmu_bank_ss.lib \
   MMU_BANK_LIB_FAST=$(MMU_BANK_VIEWS)/mmu_bank_ff.lib \
   MMU_WALKER_LEF=$(MMU_WALKER_VIEWS)/mmu_walker.lef \
@@ -57,15 +59,22 @@ top-place: top-floorplan
 top-cts: top-place $(MMU_RESULTS)/cts.scripts
 	$(MMU_ORFS) cts
 
+$(MMU_RESULTS)/grt.scripts: flow/mmu/grt.tcl flow/mmu/grt_repair.tcl
+	mkdir -p $(MMU_RESULTS)
+	rm -f $(MMU_RESULTS)/5_* $(MMU_RESULTS)/6_*
+	touch $@
+
 # global route alone, to judge congestion and timing before detailed routing
-top-grt: top-cts
+top-grt: top-cts $(MMU_RESULTS)/grt.scripts
 	$(MMU_ORFS) grt
 
-top-route: top-cts
+top-route: top-cts $(MMU_RESULTS)/grt.scripts
 	$(MMU_ORFS) route
 
+# the final netlist is written again once nets named like instances are renamed
 top-final: top-route
 	$(MMU_ORFS) finish
+	$(MMU_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mmu/rename_nets.tcl RUN_LOG_NAME_STEM=rename_nets
 
 # early sign-off of the top on its placed database, else on its synthesized netlist
 top-early: $(if $(wildcard $(MMU_RESULTS)/3_place.odb),,top-synth)
