@@ -77,7 +77,8 @@
       "+test=invalidate",
       "+test=stress +seed=3",
       "+test=ports",
-      "+test=walker"
+      "+test=walker",
+      "+test=bank_state"
     ]
   },
   "spec": "doc/spec.rst",

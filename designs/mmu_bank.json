@@ -66,7 +66,8 @@
       "+test=invalidate",
       "+test=stress +seed=3",
       "+test=ports",
-      "+test=walker"
+      "+test=walker",
+      "+test=bank_state"
     ]
   },
   "spec": "doc/partitions.rst",

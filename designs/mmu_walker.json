@@ -66,7 +66,8 @@
       "+test=invalidate",
       "+test=stress +seed=3",
       "+test=ports",
-      "+test=walker"
+      "+test=walker",
+      "+test=walk_tables"
     ]
   },
   "spec": "doc/partitions.rst",

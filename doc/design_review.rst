@@ -106,6 +106,22 @@ Second review
      - serious
      - The bank clears the ways with a parity error and every matching way at the B3 edge and answers a miss with cause 2 or 3, never a hit.
      - make proof (k-induction on ``mmu_bank`` with free SRAM read data; a bank whose hit ignores parity fails at cycle 10)
+   * - A resident translation was reported as walked once its set had held more than four pages, because the residency model counted a refill of an earlier page as no eviction.
+     - bench fault
+     - A fill into a set that may be full counts every other page of the set as possibly evicted.
+     - every run's residency check, bench run bank_state
+   * - A cleared way could come back valid after the bank's last fill into its set.
+     - serious
+     - None needed; the bank keeps the way invalid.
+     - bench run bank_state (a last fill in each of the 256 sets of all four banks, cleared by a 64 KB address invalidation)
+   * - A 1 GB address invalidation left leaf-table pointers of the walk cache whose prefix differed within its range.
+     - serious
+     - None needed; every walk-cache entry inside the range is removed.
+     - bench run walk_tables (four reads after invalidating at a page differing in effective page bit 15)
+   * - A process sweep beside walk-cache probes of another process could skip rows.
+     - serious
+     - None needed; the sweep visits every row.
+     - bench run walk_tables (64 rows warmed, every region walks in full afterwards)
 
 Protocol models
 ---------------

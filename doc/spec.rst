@@ -957,10 +957,18 @@ following.
    * - ``+test=walker``
      - page tables above 64 GB: the process-table cache (eight processes, a ``PTCR`` write alone, invalidations), L2 read counts of cold and warmed walks, walk-cache sweeps, compare-and-swap of R and C in the L2 image, the miss-queue join rule, ``inv_done`` held by a marked walk, and invalidation times beside walks of another partition
 
-Every run also checks that a lookup of a resident translation hits and issues
-no L2 read. A further run, ``+test=bank_state``, checks every set's
-pseudo-LRU order, hits and valid bits in all four banks; it is run by hand
-until it agrees with that residency check.
+   * - ``+test=bank_state``
+     - every set's pseudo-LRU order, hits and valid bits in all four banks, and for each set a fill that is the bank's last, cleared by an address invalidation, after which lookups must miss
+   * - ``+test=walk_tables``
+     - page tables of other shapes: a fourth-level directory that leaves a further table gives no translation, leaf-table pointers whose span leaves low prefix bits, a 1 GB address invalidation over leaf-table pointers, a process sweep beside another process's walk-cache probes, and walks of pages with effective page bit 32 set
+
+The top and the bank run the first eleven runs and ``+test=bank_state``. The
+walker runs the first eleven and ``+test=walk_tables``. Every run also checks
+that a lookup of a resident translation hits and issues no L2 read. A fill
+into a set that may be full can evict any other page that the set has held,
+and the residency model counts it so. The response is compared with the
+entry that was resident when the lookup was accepted, because a store's
+refill can set C between the answer and the check.
 
 Coverage must reach 90% of lines and branches, and the testbench must catch
 the mutants that sign-off draws. Parity and multiple-hit handling cannot be

@@ -272,6 +272,7 @@ module mmu_tb;
     longint accepted;
     item_t item;
     bit resident;
+    bit [RSP_W-1:0] resident_seen;
     longint inv_mark;
     int reset_mark;
     longint reads_at;
@@ -279,6 +280,8 @@ module mmu_tb;
     longint tables_mark;
     bit walks_leaf;
     bit [52:0] leaf;
+    bit has_leaf;
+    longint own_read;
   } slot_t;
 
   item_t port_queue [2][$];
@@ -518,11 +521,15 @@ module mmu_tb;
 
   // An entry is known to be resident from the response of the walk that
   // filled it until an invalidation that may cover it, a core reset, or a
-  // fill of another page into its set while the set may be full. set_pages
-  // holds every page that a set may hold, so it only grows between
-  // invalidations, and a fill of a page outside it may evict any of them.
+  // fill into its set while the set may be full. set_pages holds every page
+  // that a set may hold, so it only grows between invalidations. A fill
+  // takes the way of its own page or an invalid way while the set has held
+  // no more pages than it has ways. Beyond that, any fill, a refill of an
+  // earlier page included, may take the pseudo-LRU victim, which can be any
+  // page of the set but the last one used.
   bit [RSP_W-1:0] resident_rsp [bit [71:0]];
   bit [71:0] set_pages [BANKS * SETS][$];
+  longint set_fill_cycle [BANKS * SETS];
 
   // page tables changed by a remap or a PTCR write
   longint tables_epoch = 0;
@@ -559,18 +566,34 @@ module mmu_tb;
   function automatic void record_fill(bit [71:0] key, bit [RSP_W-1:0] rsp, bit known);
     int set_key;
     bit present;
+    bit full;
     set_key = int'(key[9:0]);
     present = 1'b0;
     foreach (set_pages[set_key][i]) if (set_pages[set_key][i] == key) present = 1'b1;
-    if (!present) begin
-      if (set_pages[set_key].size() >= WAYS) begin
-        foreach (set_pages[set_key][i]) begin
+    if (!present) set_pages[set_key].push_back(key);
+
+    // An invalidation drops pages from the list at its acceptance, before
+    // the bank clears them, so a fill answered while it is outstanding may
+    // still have found the set full.
+    full = set_pages[set_key].size() > WAYS || inv_outstanding;
+    if (full) begin
+      foreach (set_pages[set_key][i]) begin
+        if (set_pages[set_key][i] != key) begin
           resident_rsp.delete(set_pages[set_key][i]);
           evicted_cycle[set_pages[set_key][i]] = cycle_now;
         end
       end
-      set_pages[set_key].push_back(key);
+
+      // Results of two ports leave their return queues in either order, so
+      // a fill answered a little earlier may have been written after this
+      // one and taken its way.
+      if (cycle_now - set_fill_cycle[set_key] <= RESIDENT_DELAY) begin
+        known = 1'b0;
+        evicted_cycle[key] = cycle_now;
+      end
     end
+    set_fill_cycle[set_key] = cycle_now;
+
     rsp[RSP_TAG +: 6] = '0;
     if (known) resident_rsp[key] = rsp;
     else resident_rsp.delete(key);
@@ -627,7 +650,10 @@ module mmu_tb;
 
   function automatic void resident_clear();
     resident_rsp.delete();
-    for (int s = 0; s < BANKS * SETS; s++) set_pages[s] = {};
+    for (int s = 0; s < BANKS * SETS; s++) begin
+      set_pages[s] = {};
+      set_fill_cycle[s] = -1000000;
+    end
   endfunction
 
   // A lookup must hit when its page is known to be resident and allows the
@@ -657,7 +683,6 @@ module mmu_tb;
     bit [71:0] key;
     bit [RSP_W-1:0] kept;
     bit [RSP_W-1:0] mask;
-    walk_t w;
     bit [REQ_W-1:0] r;
     r = item.req;
     key = page_key(r);
@@ -668,19 +693,45 @@ module mmu_tb;
     resident_checked++;
     mask = '0;
     mask[RSP_USED-1:RSP_RPN] = '1;
-    if (!kept[RSP_CHG]) mask[RSP_CHG] = 1'b0;
+    if (!kept[RSP_CHG] || !slot.resident_seen[RSP_CHG]) mask[RSP_CHG] = 1'b0;
     if (rsp[RSP_STATUS +: 2] != ST_OK || (rsp & mask) != (kept & mask)) begin
       fail($sformatf("%s: resident page answered %s, installed %s", describe(p, item, latency), show_rsp(rsp),
                      show_rsp(kept)));
       return;
     end
-    w = walk(ptcr_now, r[REQ_EPN +: 40], r[REQ_PID +: 20], r[REQ_LPID +: 12], r[REQ_ACC +: 2], r[REQ_PRIV], 1'b0);
-    if (!w.has_leaf || !request_cycle.exists(w.leaf) || request_cycle[w.leaf] < slot.accepted) return;
-    if (request_cycle[w.leaf] > slot.accepted + latency) return;
-    if (leaf_walkers.exists(w.leaf) && leaf_walkers[w.leaf] > 0) return;
-    if (leaf_walk_end.exists(w.leaf) && leaf_walk_end[w.leaf] >= slot.accepted) return;
+    if (slot.own_read < 0) return;
+    if (leaf_walk_end.exists(slot.leaf) && leaf_walk_end[slot.leaf] >= slot.accepted) return;
     fail($sformatf("%s: resident page walked, its leaf was read in cycle %0d", describe(p, item, latency),
-                   request_cycle[w.leaf]));
+                   slot.own_read));
+  endfunction
+
+  // Pieces of one large page share a leaf, and a lookup that finds its page
+  // evicted reads it too, so a read is laid to resident lookups only when no
+  // other lookup of the leaf is outstanding and all of them are of one page.
+  function automatic void note_leaf_read(bit [52:0] addr);
+    bit [71:0] key;
+    bit found;
+    bit alone;
+    if (leaf_walkers.exists(addr) && leaf_walkers[addr] > 0) return;
+    found = 1'b0;
+    alone = 1'b1;
+    key = '0;
+    for (int p = 0; p < 2; p++) begin
+      for (int t = 0; t < tag_count; t++) begin
+        if (slots[p][t].outstanding && slots[p][t].resident && slots[p][t].has_leaf && slots[p][t].leaf == addr) begin
+          if (found && page_key(slots[p][t].item.req) != key) alone = 1'b0;
+          key = page_key(slots[p][t].item.req);
+          found = 1'b1;
+        end
+      end
+    end
+    if (!found || !alone) return;
+    for (int p = 0; p < 2; p++) begin
+      for (int t = 0; t < tag_count; t++) begin
+        if (slots[p][t].outstanding && slots[p][t].resident && slots[p][t].has_leaf && slots[p][t].leaf == addr)
+          slots[p][t].own_read = cycle_now;
+      end
+    end
   endfunction
 
   function automatic void leaf_walk_done(int p, int tag);
@@ -767,6 +818,7 @@ module mmu_tb;
     tag = item.req[REQ_TAG +: 6];
     if (!slots[p][tag].busy || slots[p][tag].outstanding) fail($sformatf("bench: tag %0d of port %0d in use", tag, p));
     slots[p][tag].resident = resident_expected(p, item.req);
+    if (slots[p][tag].resident) slots[p][tag].resident_seen = resident_rsp[page_key(item.req)];
     slots[p][tag].outstanding = 1'b1;
     slots[p][tag].accepted = cycle_now;
     slots[p][tag].in_window = window_active;
@@ -776,15 +828,15 @@ module mmu_tb;
     slots[p][tag].cas_at = l2_cas;
     slots[p][tag].tables_mark = tables_epoch;
     slots[p][tag].walks_leaf = 1'b0;
-    if (!slots[p][tag].resident) begin
-      w = walk(ptcr_now, item.req[REQ_EPN +: 40], item.req[REQ_PID +: 20], item.req[REQ_LPID +: 12],
-               item.req[REQ_ACC +: 2], item.req[REQ_PRIV], 1'b0);
-      if (w.has_leaf) begin
-        slots[p][tag].walks_leaf = 1'b1;
-        slots[p][tag].leaf = w.leaf;
-        if (!leaf_walkers.exists(w.leaf)) leaf_walkers[w.leaf] = 0;
-        leaf_walkers[w.leaf]++;
-      end
+    slots[p][tag].own_read = -1;
+    w = walk(ptcr_now, item.req[REQ_EPN +: 40], item.req[REQ_PID +: 20], item.req[REQ_LPID +: 12],
+             item.req[REQ_ACC +: 2], item.req[REQ_PRIV], 1'b0);
+    slots[p][tag].has_leaf = w.has_leaf;
+    slots[p][tag].leaf = w.leaf;
+    if (w.has_leaf && !slots[p][tag].resident) begin
+      slots[p][tag].walks_leaf = 1'b1;
+      if (!leaf_walkers.exists(w.leaf)) leaf_walkers[w.leaf] = 0;
+      leaf_walkers[w.leaf]++;
     end
     if (item.ordered) order_queue[p].push_back(tag);
     outstanding[p]++;
@@ -967,6 +1019,7 @@ module mmu_tb;
       if (core_closed_at(L2_RSP_CLOSED_EDGE) && l2_rsp_valid && l2_rsp_ready)
         fail($sformatf("L2 response taken while the core is in reset, %s", core_edge()));
       if (!rst_n && l2_req_valid && l2_req_ready) entry_activity = 1'b1;
+      if (l2_req_valid && l2_req_ready && l2_req_op == L2_READ) note_leaf_read(l2_req_addr);
       if (rst_n && core_high_edges >= RELEASE_OPEN_EDGE && !l2_rsp_ready) fail("l2_rsp_ready low out of reset");
 
       // readies are up at the first edge after a core reset
@@ -2676,6 +2729,7 @@ module mmu_tb;
   endtask
 
   `include "mmu_tb_bank.svh"
+  `include "mmu_tb_walk.svh"
 
   initial begin
     for (int p = 0; p < 2; p++) begin
@@ -2704,6 +2758,7 @@ module mmu_tb;
       "ports": test_ports();
       "walker": test_walker();
       "bank_state": test_bank_state();
+      "walk_tables": test_walk_tables();
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();

@@ -492,6 +492,37 @@
     $display("cycle %0d: bank_state: %s done after %0d cycles", cycle_now, what, cycle_now - start);
   endtask
 
+  // Each set in turn takes the last fill of every bank and then an
+  // invalidation of those pages, which must miss afterwards. A bank keeps
+  // the set and way of its last fill, and a clear of that way must hold.
+  task automatic bank_last_fill();
+    longint start;
+    int page;
+    bit [39:0] epn;
+    start = cycle_now;
+    bank_invalidate(invalidation(INV_ALL, 0, 0, 0, 0), "all-invalidation before the last fill of each set");
+    for (int s = 0; s < SETS; s++) begin
+      page = (s * 157 + 53) & 255;
+      epn = bank_epn(s * BANKS, page);
+      for (int pass = 0; pass < 2; pass++) begin
+        for (int b = 0; b < BANKS; b++) void'(bank_issue(b >> 1, s * BANKS + b, page, BANK_MISS, BANK_ROLE_KEPT, 0));
+        while (bank_out > 0 && cycle_now - start < BANK_PHASE_LIMIT) @(posedge clk);
+        if (pass == 0) begin
+          invalidate(invalidation(INV_ADDR, SIZE_64K, epn, bank_kind_pid[0], bank_kind_lpid[0]));
+          wait_inv_done();
+        end
+      end
+      if (cycle_now - start >= BANK_PHASE_LIMIT) begin
+        fail($sformatf("bank_state: last fill of set %0d not done after %0d cycles", s, BANK_PHASE_LIMIT));
+        break;
+      end
+    end
+    $display("cycle %0d: bank_state: last fill of each set invalidated, %0d cycles, slowest hit %0d, fastest miss %0d",
+             cycle_now, cycle_now - start, bank_max_hit, bank_min_miss);
+    bank_max_hit = 0;
+    bank_min_miss = 1000000;
+  endtask
+
   //
   // pseudo-LRU model
   //
@@ -760,5 +791,7 @@
              spread[2], spread[3]);
     $display("bank_state: replacement: sets that keep fill slots 0 and 1, 0 and 2, 0 and 3 paired: %0d %0d %0d", kept[0],
              kept[1], kept[2]);
+
+    bank_last_fill();
     $display("bank_state: %0d hits and %0d misses in all", bank_hits, bank_misses);
   endtask
