@@ -137,6 +137,26 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - 0 (router)
      - 
      - `mmu_r12`_
+   * - mmu_r13
+     - top
+     - global route, three attempts (DPL-0036 in two)
+     - +25.1 (global route)
+     - 0
+     - +19.8
+     - 0
+     - not run
+     - 
+     - `mmu_r13`_
+   * - mmu_r14
+     - top
+     - GDS, full sign-off
+     - -65.0 (sign-off)
+     - -509
+     - -7.1 (FF)
+     - 0
+     - 0 (router)
+     - 
+     - `mmu_r14`_
    * - bank_r1
      - bank
      - placement
@@ -314,3 +334,5 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _walker_r5: walker_r5.rst
 .. _mmu_r11: mmu_r11.rst
 .. _mmu_r12: mmu_r12.rst
+.. _mmu_r13: mmu_r13.rst
+.. _mmu_r14: mmu_r14.rst

@@ -1,41 +1,5 @@
-# Repair after global routing, in place of the flow's own. Long-wire buffers can fall over a
-# partition, where no row lies within the legaliser's reach, so each is first moved to the nearest
-# edge of the partition, just outside it.
-proc move_off_partitions {} {
-  set block [ord::get_db_block]
-  set dbu [$block getDbUnitsPerMicron]
-  set gap [expr {round(1.5 * $dbu)}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend boxes [$inst getBBox]
-    }
-  }
-  set moved 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock] || [$inst isFixed]} {
-      continue
-    }
-    lassign [$inst getLocation] x y
-    foreach box $boxes {
-      if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} {
-        continue
-      }
-      set width [[$inst getMaster] getWidth]
-      set height [[$inst getMaster] getHeight]
-      set options [list \
-        [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $gap - $width}] $y] \
-        [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $gap}] $y] \
-        [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $gap - $height}]] \
-        [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $gap}]]]
-      lassign [lindex [lsort -integer -index 0 $options] 0] - new_x new_y
-      $inst setLocation $new_x $new_y
-      incr moved
-      break
-    }
-  }
-  utl::info FLW 930 "Moved $moved repair cells off the partitions."
-}
+# Repair after global routing, in place of the flow's own
+source flow/mmu/partitions.tcl
 
 # Design repair runs on placement parasitics. On global-route parasitics the resizer legalises its
 # own buffers at the stock reach, and long-wire buffers that fall over a partition then stop the

@@ -91,3 +91,11 @@ top-picture:
 
 top-clean:
 	rm -rf $(MMU_WORK)/results $(MMU_WORK)/logs $(MMU_WORK)/reports $(MMU_WORK)/objects
+
+# ECO on the finished top against sign-off's extracted parasitics (make top-eco after a sign-off
+# run of the routed top); the final report, GDS and netlist are written again from 6_1_fill.odb
+top-eco:
+	$(MMU_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mmu/eco.tcl RUN_LOG_NAME_STEM=eco \
+	  ECO_SPEF_SLOW=$(CURDIR)/$(BUILD)/signoff/mmu/parasitics/SS.spef ECO_SPEF_FAST=$(CURDIR)/$(BUILD)/signoff/mmu/parasitics/FF.spef
+	$(MMU_ORFS) do-6_final.sdc do-6_report do-gds
+	$(MMU_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mmu/rename_nets.tcl RUN_LOG_NAME_STEM=rename_nets

@@ -1,0 +1,122 @@
+# ECO on the routed top, read against sign-off's extracted parasitics of both corners: design
+# repair for the slew misses on nets whose routes run round the partitions, then setup and hold
+# repair. Unchanged cells stay where they are, and only the nets of new, resized or moved cells
+# are routed again.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_1_fill.odb 6_1_fill.sdc
+source flow/mmu/partitions.tcl
+set_propagated_clock [all_clocks]
+read_spef -corner slow $::env(ECO_SPEF_SLOW)
+read_spef -corner fast $::env(ECO_SPEF_FAST)
+
+proc slew_violations {} {
+  with_output_to_variable report {
+    report_check_types -max_slew -max_capacitance -violators
+  }
+  return [regexp -all {VIOLATED} $report]
+}
+
+set block [ord::get_db_block]
+utl::info FLW 950 [format "Before: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses." \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [slew_violations]]
+
+# cells as routed
+foreach inst [$block getInsts] {
+  set before([$inst getName]) [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+}
+
+remove_fillers
+global_route -start_incremental
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+
+repair_design -slew_margin 10 -cap_margin 10 -verbose
+repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
+
+# Only new and resized cells move, each a site away from its neighbours: abutting a scan flop, a
+# new buffer left its SI pin without an access point (DRT-1231).
+set moving {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![info exists before($name)] || [lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+    lappend moving $name
+  }
+}
+set_placement_padding -instances [get_cells $moving] -left 1 -right 1
+move_off_partitions
+detailed_placement -max_displacement {100 60}
+foreach inst [$block getInsts] {
+  if {[$inst getPlacementStatus] eq "LOCKED"} {
+    $inst setPlacementStatus PLACED
+  }
+}
+check_placement -verbose
+
+# nets of every new, resized or moved cell lose their wires and are routed again
+set changed 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    continue
+  }
+  incr changed
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+}
+utl::info FLW 951 "$changed cells new, resized or moved."
+
+# Access points are found again for every cell. With those of the first routing kept, the SI pin of
+# an unchanged scan flop beside new cells had none left (DRT-1231).
+pin_access
+global_route -end_incremental
+global_connect
+# A pin of an untouched cell next to a new one can lose its access point (DRT-1231). The wires of
+# every cell within two rows of a changed one are then taken up too, and routing starts again.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+  utl::warn FLW 952 "Detailed routing stopped ($message); routing the changed cells' neighbours again."
+  set reach [expr {2 * 270}]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+      lappend boxes [$inst getBBox]
+    }
+  }
+  set neighbours 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    foreach changed_box $boxes {
+      if {[$box xMax] + $reach < [$changed_box xMin] || [$box xMin] - $reach > [$changed_box xMax] ||
+          [$box yMax] + $reach < [$changed_box yMin] || [$box yMin] - $reach > [$changed_box yMax]} {
+        continue
+      }
+      incr neighbours
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+      break
+    }
+  }
+  utl::info FLW 953 "$neighbours cells near the changed ones lose their wires."
+  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+}
+
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+write_db $::env(RESULTS_DIR)/6_1_fill.odb
+write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc

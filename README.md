@@ -11,12 +11,12 @@ steers requests to the banks, queues misses and sequences invalidations.
 <img src="runs/mmu_6_final.png" width="640" alt="routed top level: four banks, walker at the east, control corner above it">
 
 The design is **not signed off**. Both partitions are routed to GDS and
-pass every sign-off check but mutants. The top is routed to GDS with no
-overflow and no router violation (run `mmu_r12`), but misses timing by over
-a nanosecond, because its long back-end nets were left unbuffered after the
-clock tree; flat timing, insertion and skew fail for the same reason. The
-open items are listed in `signoff/pending`, and the next steps in
-[Status](#status).
+pass every sign-off check but mutants of the walker and gate simulation of
+the walker's ECO netlist. The top is routed to GDS with no overflow and no
+router violation (run `mmu_r14`); it misses setup by 65 ps at SS on 35
+endpoints and hold by 7 ps at FF on 5, and 375 pins exceed the slew limit
+on nets that must run round a bank. The open items are listed in
+`signoff/pending`, and the next steps in [Status](#status).
 
 The RTL is frozen at commit af04adb: both partitions were routed from it, and
 the bench covers 100% of its lines and 99.5% of its branches. A later RTL
@@ -35,22 +35,22 @@ that rests on the kit's typical-only SRAM models is an estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +31.2 ps, walker +45.6 ps (sign-off); top -1,353 ps routed (sign-off), flat -1,353.0 ps | `bank_r10`, `walker_r5`, `mmu_r12` |
-| Hold at FF | slack at least 0 | bank +5.5 ps, walker +6.7 ps (sign-off); top -474 ps (sign-off), flat -479.8 ps | `bank_r10`, `walker_r5`, `mmu_r12` |
+| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +31.2 ps, walker +45.6 ps (sign-off); top -65.0 ps routed, 35 endpoints (sign-off) | `bank_r10`, `walker_r5`, `mmu_r14` |
+| Hold at FF | slack at least 0 | bank +5.5 ps, walker +6.7 ps (sign-off); top -7.1 ps routed, 5 endpoints (sign-off) | `bank_r10`, `walker_r5`, `mmu_r14` |
 | Partition tree from its clock pin | 280 ps plus or minus 20 | bank mean 282.2 ps, skew 19.3 ps; walker mean 278.7 ps, skew 17.2 ps | `bank_r10`, `walker_r5` |
 | Partition clock pins from `clk` | at most 170 ps, equal | banks 167.7 and 172.4 ps, walker 168.1 ps at the tree step (placement estimate) | `mmu_r11` |
-| Flat insertion delay, skew | 595 ps, 100 ps | 1,023.2 ps, 598.7 ps at SS: the back end's miss receive flops are clocked late | `mmu_r12`, `make checks-flat` |
+| Flat insertion delay, skew | 595 ps, 100 ps | 1,023.2 ps, 598.7 ps at SS on `mmu_r12`, whose back-end receive flops were clocked through a detoured clock net; not yet measured on `mmu_r14` | `mmu_r12`, `make checks-flat` |
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
 | Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | `signoff --only coverage`, `bank_r10`, `walker_r5` |
-| Mutants caught | at least 85% of the draw | top 23 of 30 (control 17 of 20), bank 13 of 30, walker 20 of 30 | `signoff --only mutants` (out folder verify2/mut_2), `bank_r10`, `walker_r5` |
+| Mutants caught | at least 85% of the draw (control 70%) | top 27 of 30 (control 20 of 20), bank 30 of 30 (20 of 20), walker 26 of 30 (20 of 20) with its earlier run list | `signoff --only mutants` (out folders verify3/mut_mmu, verify3/mut_bank, verify4/mut_walker2) |
 | SLVT share | at most 32% | walker 18.1% routed; all levels 15.6% with the top after its trial tree | `make checks-slvt` |
 | Scan chains | at most 1,000 flops | 29 chains shift, longest 847 (top placed, partitions final) | `make checks-scan BLOCK=mmu`, `mmu_r11` |
 | Partition utilization | 54% | bank 52.8%, walker 52.5% routed | `bank_r10`, `walker_r5` |
-| Channels | at most 12 um | 11.976 to 11.984 um on the placed top, not yet checked on the routed top | `make checks-floorplan`, `mmu_r11` |
+| Channels | at most 12 um | 11.976 to 11.984 um on the routed top | `make checks-floorplan`, `mmu_r14` |
 | Static IR drop | 1.0% a rail | bank 0.26% VDD, 0.20% VSS; walker 0.31%, 0.30% (sign-off, workload activity) | `bank_r10`, `walker_r5` |
 | Power (workload, TT) | none | bank 27.1 mW each, walker 18.7 mW | `bank_r10`, `walker_r5` |
-| DRC, LVS | clean | bank and walker 0 violations, LVS pass; top LVS pass, DRC not run | `bank_r10`, `walker_r5`, `mmu_r12` |
+| DRC, LVS | clean | bank and walker 0 violations, LVS pass; top LVS pass, router 0 violations, DRC deck not run | `bank_r10`, `walker_r5`, `mmu_r14` |
 | Cells | about 109,000 | 123,064 after synthesis (top 33,565, bank 16,857 x 4, walker 22,071) | first synthesis |
 
 ## Layout of the repository
@@ -103,11 +103,13 @@ bank's placement.
 
 ## Status
 
-Open, in the order they will be worked: the top's repair after global
-routing (its long-wire buffers must stay off the banks) or an ECO of it on the
-routed top, the clock leaf of the back end's receive flops, then flat timing,
-insertion and skew and the bank-boundary rebudget from the before tables in
-`runs/flat`; the top's structure and crossing entries; the mutant survivors of
-every level and the conflict between the bank_state run and the bench's
-residency check; DRC, power and IR of the top. Every open item and its figure
-is in `signoff/pending`.
+Open, in the order they will be worked: the top's last setup, hold and slew
+misses by an ECO on sign-off's parasitics (`make top-eco`), then flat timing,
+insertion and skew on the routed top and the bank-boundary rebudget from the
+before tables in `runs/flat`; DRC, power, IR and gate simulation of the top;
+the walker's mutant survivors and the rerun of its gate simulation with the
+corrected residency check; one top mutant survivor in the walk cache's
+install compare. Every open item and its figure is in `signoff/pending`.
+
+The parity and multiple-hit handling of the bank is proved by `make proof`
+(part of `make test`), with the SRAM read data free.
