@@ -58,6 +58,55 @@ in flat timing instead of the planned 450 ps, and the top's own long nets were l
 after its tree (mmu_r12). Both are faults of the top, not of the bank's budget, and they mask what
 the four placements really differ by.
 
+On the routed top of mmu_r14
+-----------------------------
+
+The same tables from mmu_r14, whose back end is buffered and whose receive flops are clocked
+from an undetoured tree (make checks-flat CORNER=SS and CORNER=FF, functional mode, with bank_r10
+and the walker's ECO database). Full tables: ``runs/flat/mmu_bank_ports_SS_r14.csv``,
+``mmu_bank_ports_FF_r14.csv``, ``mmu_walker_ports_SS_r14.csv`` and ``mmu_walker_ports_FF_r14.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - u_bank0
+     - +247.4 ps
+     - +90.1 ps
+     - +528.8 ps
+     - +16.1 ps
+   * - u_bank1
+     - +157.0 ps
+     - +85.9 ps
+     - +526.3 ps
+     - +8.9 ps
+   * - u_bank2
+     - +247.4 ps
+     - +88.7 ps
+     - +528.8 ps
+     - +10.7 ps
+   * - u_bank3
+     - +131.4 ps
+     - +73.4 ps
+     - +517.1 ps
+     - +1.3 ps
+   * - u_walker
+     - +9.2 ps
+     - +54.4 ps
+     - +225.9 ps
+     - -6.9 ps
+
+Every bank port now meets setup and hold in all four placements. The east banks have the least
+setup slack (+131.4 and +157.0 ps), as their requests cross the vertical channel, and their hold
+slack at FF is smallest too (+1.3 ps for ``u_bank3``). The walker's ports are the tightest at
+both ends. Flat timing as a whole gives setup -65.0 ps at SS (the top's own paths, as sign-off
+shows), hold -20.1 ps at FF (654.8 ps in all), insertion 578.6 ps and skew 154.5 ps at SS, the
+earliest clock pins being the banks' SRAMs at 424.0 ps.
+
 After the rebudget
 ------------------
 

@@ -39,7 +39,7 @@ that rests on the kit's typical-only SRAM models is an estimate.
 | Hold at FF | slack at least 0 | bank +5.5 ps, walker +6.7 ps (sign-off); top -7.1 ps routed, 5 endpoints (sign-off) | `bank_r10`, `walker_r5`, `mmu_r14` |
 | Partition tree from its clock pin | 280 ps plus or minus 20 | bank mean 282.2 ps, skew 19.3 ps; walker mean 278.7 ps, skew 17.2 ps | `bank_r10`, `walker_r5` |
 | Partition clock pins from `clk` | at most 170 ps, equal | banks 167.7 and 172.4 ps, walker 168.1 ps at the tree step (placement estimate) | `mmu_r11` |
-| Flat insertion delay, skew | 595 ps, 100 ps | 1,023.2 ps, 598.7 ps at SS on `mmu_r12`, whose back-end receive flops were clocked through a detoured clock net; not yet measured on `mmu_r14` | `mmu_r12`, `make checks-flat` |
+| Flat insertion delay, skew | 595 ps, 100 ps | 578.6 ps, 154.5 ps at SS: the banks' SRAM clock pins arrive first | `mmu_r14`, `make checks-flat` |
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
 | Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | `signoff --only coverage`, `bank_r10`, `walker_r5` |
