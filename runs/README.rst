@@ -157,6 +157,16 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - 0 (router)
      - 
      - `mmu_r14`_
+   * - mmu_r15
+     - top
+     - ECO, stopped in detailed routing
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - `mmu_r15`_
    * - bank_r1
      - bank
      - placement
@@ -336,3 +346,4 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _mmu_r12: mmu_r12.rst
 .. _mmu_r13: mmu_r13.rst
 .. _mmu_r14: mmu_r14.rst
+.. _mmu_r15: mmu_r15.rst

@@ -36,8 +36,7 @@ foreach inst [$block getInsts] {
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
 
-# Only new and resized cells move, each a site away from its neighbours: abutting a scan flop, a
-# new buffer left its SI pin without an access point (DRT-1231).
+# only new and resized cells move, each kept a site from its neighbours
 set moving {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
