@@ -44,7 +44,7 @@ that rests on the kit's typical-only SRAM models is an estimate.
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
 | Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | `signoff --only coverage`, `bank_r10`, `walker_r5` |
 | Mutants caught | at least 85% of the draw (control 70%) | top 27 of 30 (control 20 of 20), bank 30 of 30 (20 of 20), walker 26 of 30 (20 of 20) with its earlier run list | `signoff --only mutants` (out folders verify3/mut_mmu, verify3/mut_bank, verify4/mut_walker2) |
-| SLVT share | at most 32% | walker 18.1% routed; all levels 15.6% with the top after its trial tree | `make checks-slvt` |
+| SLVT share | at most 32% | top 14.9%, bank 14.9%, walker 18.1%, all levels 15.5% (135,029 cells) | `make checks-slvt`, `mmu_r14` |
 | Scan chains | at most 1,000 flops | 29 chains, 19,818 flops, longest 847, every chain shifts (routed top with final partitions) | `make checks-scan BLOCK=mmu`, `mmu_r14` |
 | Partition utilization | 54% | bank 52.8%, walker 52.5% routed | `bank_r10`, `walker_r5` |
 | Channels | at most 12 um | 11.976 to 11.984 um on the routed top | `make checks-floorplan`, `mmu_r14` |
