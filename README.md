@@ -80,17 +80,17 @@ The machine provides the tools; none is installed by the project except
 | Yosys (`read_slang`), OpenROAD, OpenSTA | synthesis, layout, timing |
 | Verilator 5, Icarus Verilog 13 | bench, four-state reset simulation, scan shift simulation |
 | Python 3 with `pytest`, KLayout | reference model, scripts, pictures |
+| SymbiYosys with Yices | the bank's parity and multiple-hit proof (`make proof`) |
 | `rumur` | the Murphi models, outside CI (`make model`) |
 
 ## Use
 
 The test command is `make test`, which `.ci/run` calls. It checks the tools,
 runs the reference model's tests, the lock, the design description, the
-bench and mutants through `signoff`, takes the bank through global
-placement with its constraint, macro, supply and plan checks, and runs the
-early sign-off of every level. It prints `N passed, N failed`. On a clean
-checkout it took 23 minutes on 15 cores, most of it the mutants and the
-bank's placement.
+bench and mutants through `signoff`, the bank's parity and multiple-hit
+proof, takes the bank through global placement with its constraint, macro,
+supply and plan checks, and runs the early sign-off of every level. It prints
+`N passed, N failed`.
 
 | Command | What it does |
 |---|---|
@@ -99,6 +99,8 @@ bank's placement.
 | `make bank-report STAGE=3_place` | timing and size of a saved stage |
 | `make checks` | the project's own checks on what has been built |
 | `make model` | both Murphi models (about 5 minutes) |
+| `make proof` | the bank's parity and multiple-hit proof with free SRAM read data (about 2 minutes) |
+| `make top-eco` | ECO of the routed top against sign-off's extracted parasitics |
 | `signoff run signoff/mmu_bank.toml` | sign-off of one level; give `--only` runs their own `--out` |
 
 ## Status
