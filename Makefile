@@ -87,6 +87,26 @@ $(foreach b,$(BLOCKS),$(eval $(b)-eco: ; +$$(call orfs,$(b)) run RUN_SCRIPT=$(CU
 # sign-off of a finished block: make bank-signoff SIGNOFF_ARGS="--only timing"
 $(foreach b,$(BLOCKS),$(eval $(b)-signoff: ; signoff run signoff/mmu_$(b).toml --out $(BUILD)/signoff/mmu_$(b) $$(SIGNOFF_ARGS)))
 
+# Every level from a clean checkout to GDS in the order of the runs on record (bank_r10, walker_r6
+# with its ECO, then the top), sign-off of each level with its own out folder, and the project's
+# own checks. It takes hours and runs outside CI. The flow stops at a failing step; the sign-off runs
+# and checks all run, and the target fails at the end if any of them failed.
+.PHONY: signoff
+signoff:
+	+$(MAKE) bank-final
+	+$(MAKE) bank-views
+	+$(MAKE) walker-final
+	signoff run signoff/mmu_walker.toml --only parasitics --out $(BUILD)/signoff/mmu_walker
+	+$(MAKE) walker-eco
+	+$(MAKE) walker-views
+	+$(MAKE) top-final
+	status=0; \
+	signoff run signoff/mmu_bank.toml --out $(BUILD)/signoff/mmu_bank || status=1; \
+	signoff run signoff/mmu_walker.toml --out $(BUILD)/signoff/mmu_walker || status=1; \
+	signoff run signoff/mmu.toml --out $(BUILD)/signoff/mmu || status=1; \
+	$(MAKE) checks || status=1; \
+	exit $$status
+
 ci:
 	+$(MAKE) bank-ci walker-ci
 	+$(MAKE) bank-early walker-early EARLY_STAGE=$(CI_STAGE)
