@@ -101,6 +101,7 @@ supply and plan checks, and runs the early sign-off of every level. It prints
 | `make model` | both Murphi models (about 5 minutes) |
 | `make proof` | the bank's parity and multiple-hit proof with free SRAM read data (about 2 minutes) |
 | `make top-eco` | ECO of the routed top against sign-off's extracted parasitics |
+| `make signoff` | every level from a clean checkout to GDS, sign-off of each and the project's checks (hours, outside CI; not yet run whole) |
 | `signoff run signoff/mmu_bank.toml` | sign-off of one level; give `--only` runs their own `--out` |
 
 ## Status
