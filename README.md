@@ -11,12 +11,13 @@ steers requests to the banks, queues misses and sequences invalidations.
 <img src="runs/mmu_6_final.png" width="640" alt="routed top level: four banks, walker at the east, control corner above it">
 
 The design is **not signed off**. Both partitions are routed to GDS and
-pass every sign-off check but mutants of the walker and gate simulation of
-the walker's ECO netlist. The top is routed to GDS with no overflow and no
-router violation (run `mmu_r14`); it misses setup by 65 ps at SS on 35
-endpoints and hold by 7 ps at FF on 5, and 375 pins exceed the slew limit
-on nets that must run round a bank. The open items are listed in
-`signoff/pending`, and the next steps in [Status](#status).
+pass every sign-off check, their mutant draws and the walker's gate
+simulation in runs of those checks alone with the current bench; their full
+sign-off runs predate it and have not been repeated. The top is routed to GDS
+with no overflow and no router violation (run `mmu_r14`); it misses setup by
+65 ps at SS on 35 endpoints and hold by 7 ps at FF on 5, and 375 pins exceed
+the slew limit on nets that must run round a bank. The open items are listed
+in `signoff/pending`, and the next steps in [Status](#status).
 
 The RTL is frozen at commit af04adb: both partitions were routed from it, and
 the bench covers 100% of its lines and 99.5% of its branches. A later RTL
@@ -43,7 +44,7 @@ that rests on the kit's typical-only SRAM models is an estimate.
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
 | Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | `signoff --only coverage`, `bank_r10`, `walker_r5` |
-| Mutants caught | at least 85% of the draw (control 70%) | top 27 of 30 (control 20 of 20), bank 30 of 30 (20 of 20), walker 26 of 30 (20 of 20) with its earlier run list | `signoff --only mutants` (out folders verify3/mut_mmu, verify3/mut_bank, verify4/mut_walker2) |
+| Mutants caught | at least 85% of the draw (control 70%) | top 27 of 30 (control 20 of 20), bank 30 of 30 (20 of 20), walker 26 of 30 (20 of 20) | `signoff --only mutants` (out folders verify3/mut_mmu, verify3/mut_bank, verify5/walker_gs_mut) |
 | SLVT share | at most 32% | top 14.9%, bank 14.9%, walker 18.1%, all levels 15.5% (135,029 cells) | `make checks-slvt`, `mmu_r14` |
 | Scan chains | at most 1,000 flops | 29 chains, 19,818 flops, longest 847, every chain shifts (routed top with final partitions) | `make checks-scan BLOCK=mmu`, `mmu_r14` |
 | Partition utilization | 54% | bank 52.8%, walker 52.5% routed | `bank_r10`, `walker_r5` |
@@ -110,9 +111,8 @@ Open, in the order they will be worked: the top's last setup, hold and slew
 misses by an ECO on sign-off's parasitics (`make top-eco`), then flat timing,
 insertion and skew on the routed top and the bank-boundary rebudget from the
 before tables in `runs/flat`; DRC, power, IR and gate simulation of the top;
-the walker's mutant survivors and the rerun of its gate simulation with the
-corrected residency check; one top mutant survivor in the walk cache's
-install compare. Every open item and its figure is in `signoff/pending`.
+full sign-off runs of both partitions with the current bench; one top mutant
+survivor in the walk cache's install compare. Every open item and its figure is in `signoff/pending`.
 
 The parity and multiple-hit handling of the bank is proved by `make proof`
 (part of `make test`), with the SRAM read data free.
