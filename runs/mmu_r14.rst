@@ -19,6 +19,22 @@ parasitics and corners, and fails::
   fail hold/func/FF: -0.007088 ns (at least 0), u_walker/wd_entry[4] to u_back/result_entry[4]$_DFFE_PP_/D; 5 of 11353 endpoints miss
   fail slew/func/SS: 375 pins over; worst wire8990/A 1.11 ns (at most 0.32), u_back/_2758_/A 0.9475 ns (at most 0.32)
 
+The full sign-off run (build/signoff/mmu, both modes, 3,686 s at 12 jobs) ended::
+
+  SIGNOFF FAIL mmu (not signed off): 19 passed; failed: gatesim, rtl, power, drc, clocks, goals; open: ir, slack, electrical, levels, record
+
+Gate simulation, RTL comparison, power, DRC, clocks and goals failed only on pending rows that
+no longer had a failure under them, and those rows are removed. They pass: DRC 0 violations over
+258 rules, mutants 27 of 30 (control 20 of 20), power 140.3 mW (workload, TT, with the
+partitions), port register skew 52.6 ps at SS (at most 55.6 ps), clock slew 46.0 ps at TT. The
+static drop on VDD fails::
+
+  fail drop/VDD: 18.427 % (at most 2), 129 mV at clkbuf_5_14_0_clk (93.798, 112.05)
+
+All 421 cells over 2% sit in the top row of the central channel (y 112.05 um), against the halo
+of ``u_bank0``; the average drop is 1.56 mV, and VSS drops 1.79%. The grid script has not yet
+been examined for that row.
+
 The slew misses sit on nets that cross a bank in their Steiner tree and run round it on the
 channels once routed. ``u_front/net7892``, for instance, runs from a buffer in the vertical channel
 at (188, 68) um to the front end at (11, 70) um: 177 um apart, but about 60 fF of wire, because

@@ -14,9 +14,11 @@ The design is **not signed off**. Both partitions are routed to GDS and
 pass every sign-off check, their mutant draws and the walker's gate
 simulation in runs of those checks alone with the current bench; their full
 sign-off runs predate it and have not been repeated. The top is routed to GDS
-with no overflow and no router violation (run `mmu_r14`); it misses setup by
-65 ps at SS on 35 endpoints and hold by 7 ps at FF on 5, and 375 pins exceed
-the slew limit on nets that must run round a bank. The open items are listed
+with no overflow and no router violation (run `mmu_r14`). Its full sign-off
+passes DRC, LVS, gate simulation, equivalence, mutants, power and clocks,
+but misses setup by 65 ps at SS on 35 endpoints and hold by 7 ps at FF on 5;
+375 pins exceed the slew limit on nets that must run round a bank, and one
+row of the central channel drops 18.4% of VDD. The open items are listed
 in `signoff/pending`, and the next steps in [Status](#status).
 
 The RTL is frozen at commit af04adb: both partitions were routed from it, and
@@ -44,14 +46,14 @@ that rests on the kit's typical-only SRAM models is an estimate.
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
 | Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | `signoff --only coverage`, `bank_r10`, `walker_r5` |
-| Mutants caught | at least 85% of the draw (control 70%) | top 27 of 30 (control 20 of 20), bank 30 of 30 (20 of 20), walker 26 of 30 (20 of 20) | `signoff --only mutants` (out folders verify3/mut_mmu, verify3/mut_bank, verify5/walker_gs_mut) |
+| Mutants caught | at least 85% of the draw (control 70%) | top 27 of 30 (control 20 of 20), bank 30 of 30 (20 of 20), walker 26 of 30 (20 of 20) | top full sign-off of `mmu_r14`; `signoff --only mutants` (out folders verify3/mut_bank, verify5/walker_gs_mut) |
 | SLVT share | at most 32% | top 14.9%, bank 14.9%, walker 18.1%, all levels 15.5% (135,029 cells) | `make checks-slvt`, `mmu_r14` |
 | Scan chains | at most 1,000 flops | 29 chains, 19,818 flops, longest 847, every chain shifts (routed top with final partitions) | `make checks-scan BLOCK=mmu`, `mmu_r14` |
 | Partition utilization | 54% | bank 52.8%, walker 52.5% routed | `bank_r10`, `walker_r5` |
 | Channels | at most 12 um | 11.976 to 11.984 um on the routed top | `make checks-floorplan`, `mmu_r14` |
-| Static IR drop | 1.0% a rail | bank 0.26% VDD, 0.20% VSS; walker 0.31%, 0.30% (sign-off, workload activity) | `bank_r10`, `walker_r5` |
-| Power (workload, TT) | none | bank 27.1 mW each, walker 18.7 mW | `bank_r10`, `walker_r5` |
-| DRC, LVS | clean | bank and walker 0 violations, LVS pass; top LVS pass, router 0 violations, DRC deck not run | `bank_r10`, `walker_r5`, `mmu_r14` |
+| Static IR drop | 2% a rail at the top, 1.0% in a partition | bank 0.26% VDD, 0.20% VSS; walker 0.31%, 0.30%; top VDD 18.4% in the central channel's top row (421 cells, average 1.56 mV), VSS 1.79% | `bank_r10`, `walker_r5`, `mmu_r14` |
+| Power (workload, TT) | none | top 140.3 mW with its partitions; bank 27.1 mW each, walker 18.7 mW | `mmu_r14`, `bank_r10`, `walker_r5` |
+| DRC, LVS | clean | bank and walker 0 violations, LVS pass; top 0 violations over 258 rules, LVS pass (full sign-off) | `bank_r10`, `walker_r5`, `mmu_r14` |
 | Cells | about 109,000 | 123,064 after synthesis (top 33,565, bank 16,857 x 4, walker 22,071) | first synthesis |
 
 ## Layout of the repository
@@ -110,7 +112,7 @@ supply and plan checks, and runs the early sign-off of every level. It prints
 Open, in the order they will be worked: the top's last setup, hold and slew
 misses by an ECO on sign-off's parasitics (`make top-eco`), then flat timing,
 insertion and skew on the routed top and the bank-boundary rebudget from the
-before tables in `runs/flat`; DRC, power, IR and gate simulation of the top;
+before tables in `runs/flat`; the VDD rail of the central channel's top row;
 full sign-off runs of both partitions with the current bench; one top mutant
 survivor in the walk cache's install compare. Every open item and its figure is in `signoff/pending`.
 
