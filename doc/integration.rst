@@ -684,8 +684,8 @@ not rebuilt.
      - abstract with pins, supply straps and obstructions (see `Layers, halos and keep-outs`_)
      - for ``mmu`` written from its final database, for the partitions their views
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
-     - timing model at SS, TT and FF, counted from the clock pin with no source latency
-     - each corner written in an OpenROAD session of its own from the final database and the functional constraints without input drivers, for ``mmu`` with sign-off's parasitics and the partitions' views of that corner, for the partitions with the flow's own extraction
+     - timing model at SS, TT and FF, counted from the clock pin with no source latency, its setup and hold arcs timed with the derates against data-pin and clock-pin slew, an earliest and a latest clock-to-output arc, and every arc 3 ps toward pessimism
+     - each corner written in an OpenROAD session of its own from the final database and the functional constraints without input drivers and port delays, for ``mmu`` with sign-off's parasitics and the partitions' views of that corner, for the partitions with the flow's own extraction
    * - ``LEVEL.v``
      - netlist with scan stitched, without physical-only cells
      - the final netlist of each level
@@ -712,8 +712,10 @@ Not checked
 
 The following were not run for this hand-off.
 
-* The hand-off Liberty of ``mmu`` against flat timing of the levels, and the
-  partitions' views against their own layouts at TT and FF.
+* The hand-off Liberty of ``mmu`` against flat timing of the levels (it was
+  compared with the top's own netlist at SS and FF, see the run record
+  Partition views against flat timing), and the partitions' views against
+  their own layouts at TT and FF.
 * The partitions' layouts against their rebudgeted constraints, which waits
   for bank_r11 and walker_r7, and flat timing under those budgets.
 * Static IR drop with the chip's grid above M9, dynamic drop and

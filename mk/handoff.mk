@@ -4,7 +4,9 @@ FLOW_HOME ?= /opt/orfs/flow
 MMU_BANK_VIEWS ?= $(BUILD)/flow/mmu_bank/views
 MMU_WALKER_VIEWS ?= $(BUILD)/flow/mmu_walker/views
 
-HANDOFF_DIR = $(BUILD)/handoff
+# the output and sign-off's parasitics can be moved to a work folder of one's own
+HANDOFF_DIR ?= $(BUILD)/handoff
+HANDOFF_SIGNOFF ?= $(BUILD)/signoff
 HANDOFF_WORK = $(HANDOFF_DIR)/work
 HANDOFF_LOGS = $(HANDOFF_DIR)/logs
 HANDOFF_THREADS ?= 2
@@ -19,7 +21,7 @@ HANDOFF_SRAM_LIB = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 handoff_views_mmu_bank = $(MMU_BANK_VIEWS)
 handoff_views_mmu_walker = $(MMU_WALKER_VIEWS)
 handoff_results = $(BUILD)/flow/$(1)/results
-handoff_spef = $(BUILD)/signoff/$(1)/parasitics/$(subst s,S,$(subst t,T,$(subst f,F,$(2)))).spef
+handoff_spef = $(HANDOFF_SIGNOFF)/$(1)/parasitics/$(subst s,S,$(subst t,T,$(subst f,F,$(2)))).spef
 handoff_odb = $(call handoff_results,$(1))/6_final.odb
 handoff_libs_mmu_bank = $(HANDOFF_SRAM_LIB)/fakeram_256x128.lib
 handoff_libs_mmu_walker = $(HANDOFF_SRAM_LIB)/fakeram7_64x256.lib
@@ -70,7 +72,7 @@ $$(handoff_top_$(1)): HANDOFF_ENV = HANDOFF_DESIGN=mmu HANDOFF_CORNER=$(1) HANDO
 	HANDOFF_SDC=$(CURDIR)/constraints/mmu.sdc HANDOFF_WORK=$(abspath $(HANDOFF_WORK)/mmu) \
 	HANDOFF_LIB=$(abspath $(HANDOFF_DIR)/mmu/mmu_$(1).lib) $(if $(filter ss,$(1)),HANDOFF_LEF=$(abspath $(HANDOFF_DIR)/mmu/mmu.lef))
 $$(handoff_top_$(1)) &: $(call handoff_odb,mmu) $(call handoff_spef,mmu,$(1)) $(call handoff_libs_mmu,$(1)) \
-		constraints/mmu.sdc flow/common/handoff_views.tcl
+		constraints/mmu.sdc flow/common/handoff_views.tcl flow/common/view_arcs.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
 	$$(call handoff_run,mmu,handoff_views.tcl,mmu_views_$(1))
 endef

@@ -88,3 +88,168 @@ flat timing at FF hold (0.7 to 2.8 ps harsher on the critical pins), against 1,3
 views, by up to 23 ps. At SS, 17 bank output pins with 400 to 700 ps of flat setup slack and 112
 pins with at least 367 ps of hold slack were still up to 2.2 ps kinder, and the 22 ps of setup on
 ``u_bank2/slot_req`` was not examined further. The typical view was not compared.
+
+The top's hand-off view
+-----------------------
+
+``make handoff`` writes the top's own Liberty view with ``flow/common/handoff_views.tcl``, which now
+rewrites the model's arcs with the same procedures as the partitions' views
+(``flow/common/view_arcs.tcl``). Each corner has a session of its own and the constraints lose their
+input drivers and port delays. Every port is timed against the clock of its arcs in the model, so
+the register port counts from ``axi_clk`` with its period of 2,222 ps. The reset inputs are timed
+with the constraints' ``set_max_delay -ignore_clock_latency``, which ``write_timing_model`` leaves
+out. Their setup arc at SS was -390 ps against the clock tree and is now the wire and the
+synchronizer's setup (42 to 51 ps at 5 ps of data-pin slew). The 29 ``scan_out`` groups are false
+paths in the functional mode and keep the model's own arcs.
+
+The three views were built from the routed top of mmu_r16 (``build/flow/mmu/results/6_final.odb``)
+with sign-off's SPEF and the partitions' views that ``make handoff`` copies, through make's own rule
+with ``HANDOFF_DIR=build/h_views/handoff`` and ``HANDOFF_SIGNOFF=build/h_views/signoff``. The old
+script was run on the same inputs for comparison (``build/h_views/old``), and the comparison below
+in ``build/h_views/compare``. Each session took 4.5 to 6.5 minutes and at most 1.3 GB.
+
+The first build read the SPEF ahead of the constraints, as the old script did, and was kinder than
+the netlist on every output at hold, by 1.1 to 2.6 ps at FF and 5.0 to 8.0 ps at SS. The constraints
+time the design to find their reference register, and OpenSTA does not reduce a net's parasitics
+again when its load is changed afterwards (on the bank's ``rsp_data[0]`` a later 0 fF kept the first
+5 fF, and 10 fF dropped the wire altogether). Every output so kept the constraints' 4 fF, which the
+level above adds again. The script now reads the SPEF after the constraints, as the partitions'
+script does.
+
+Each view was then set against STA of the top's netlist with sign-off's SPEF and the partitions'
+views of the same corner. Every port was launched or captured at zero against its clock, with the
+derates and no uncertainty, and the view was timed the same way in a netlist that holds only the
+top's cell. Four contexts were timed: clock-pin slew 30 or 60 ps, data-pin slew 15 or 45 ps, and 4
+or 10 fF on every output. The netlist had a session for each load, since the timer keeps a net's
+first load, as above. The sample below is the arc of least netlist slack for each interface and
+direction, in the first context (30 ps, 15 ps, 4 fF).
+
+.. list-table:: Slack of the top's netlist and its views (ps), build/h_views
+   :header-rows: 1
+
+   * - Check
+     - Port
+     - Netlist
+     - New view
+     - Old view
+   * - FF hold, input
+     - ``lk0_req_valid``
+     - -263.7
+     - -266.7
+     - -243.8
+   * - FF hold, clock to output
+     - ``lk0_rsp_data[19]``
+     - 318.9
+     - 315.7
+     - 329.7
+   * - FF hold, input
+     - ``lk1_req_data[55]``
+     - -266.0
+     - -269.0
+     - -243.7
+   * - FF hold, clock to output
+     - ``lk1_rsp_data[12]``
+     - 319.5
+     - 316.3
+     - 330.2
+   * - FF hold, input
+     - ``l2_rsp_id[0]``
+     - -241.9
+     - -244.9
+     - -235.1
+   * - FF hold, clock to output
+     - ``l2_req_addr[46]``
+     - 326.0
+     - 322.9
+     - 344.1
+   * - FF hold, input
+     - ``inv_data[62]``
+     - -262.2
+     - -265.2
+     - -242.6
+   * - FF hold, clock to output
+     - ``inv_ready``
+     - 360.3
+     - 357.4
+     - 389.0
+   * - FF hold, input
+     - ``s_axi_awaddr[4]``
+     - -239.3
+     - -242.3
+     - -219.0
+   * - FF hold, clock to output
+     - ``s_axi_rdata[4]``
+     - 317.4
+     - 314.4
+     - 325.6
+   * - SS setup, input
+     - ``lk0_req_data[52]``
+     - 1262.5
+     - 1259.5
+     - 1293.7
+   * - SS setup, clock to output
+     - ``lk0_rsp_data[63]``
+     - 451.1
+     - 448.2
+     - 448.6
+   * - SS setup, input
+     - ``lk1_req_data[67]``
+     - 1266.7
+     - 1263.7
+     - 1297.7
+   * - SS setup, clock to output
+     - ``lk1_rsp_data[65]``
+     - 409.2
+     - 406.4
+     - 406.6
+   * - SS setup, input
+     - ``l2_rsp_id[3]``
+     - 1239.6
+     - 1236.6
+     - 1243.9
+   * - SS setup, clock to output
+     - ``l2_rsp_ready``
+     - 397.7
+     - 394.8
+     - 395.6
+   * - SS setup, input
+     - ``inv_valid``
+     - 1109.4
+     - 1106.4
+     - 1142.1
+   * - SS setup, clock to output
+     - ``inv_done``
+     - 433.2
+     - 430.8
+     - 431.1
+   * - SS setup, input
+     - ``s_axi_wvalid``
+     - 2297.8
+     - 2294.8
+     - 2330.1
+   * - SS setup, clock to output
+     - ``s_axi_wready``
+     - 1522.9
+     - 1520.2
+     - 1519.3
+   * - SS setup, input
+     - ``rst_n``
+     - 1065.3
+     - 1062.3
+     - 1498.2
+   * - SS setup, input
+     - ``axi_rst_n``
+     - 2170.9
+     - 2167.9
+     - 2607.4
+
+Over every timed port in all four contexts (2,948 hold and 2,956 setup checks a corner, each the
+worse of rise and fall), the new view was never kinder than the netlist. It was 2.9 to 4.2 ps
+harsher at FF hold and 1.5 to 3.0 ps harsher at SS setup, with similar margins at SS hold and FF
+setup. The old view was kinder on every hold check, by up to 28.7 ps at FF (``inv_ready``), and on
+2,228 setup checks at SS: every data input by 4.3 to 36.4 ps, the resets by up to 444 ps and half of
+the outputs by up to 6.4 ps.
+
+The typical view was built but not compared, and the clock pins' insertion arcs
+(``min_clock_tree_path``, ``max_clock_tree_path``) are the model's own at 5 ps of clock slew,
+without derates. The views were not timed in a chip-level context.
