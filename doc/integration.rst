@@ -9,13 +9,21 @@ ports and registers are specified in :doc:`Interface <interface>`, and the
 signals between the levels in :doc:`Partition boundaries <partitions>`.
 
 The figures below come from the run named beside each one. The views of
-the partitions are those of bank_r10 and walker_r6 (the slew ECO of
-walker_r5), and the top is mmu_r14. The block is not signed off. The
-routed top misses setup by 65.0 ps at SS on 35 endpoints and hold by 7.1 ps
-at FF on 5 endpoints, 375 pins are over the slew limit, and one row of the
-central channel drops 18.4% of VDD (mmu_r14). Both partitions are being
-closed again under the rebudgeted port budgets (bank_r11 and walker_r7),
-and the figures of those levels will change with them.
+the partitions are those of bank_r12 (after its two ECO rounds) and
+walker_r8 (after its ECO), both hardened under the rebudgeted port budgets,
+and the top is mmu_r16. The top was placed on the bank's views written
+before its ECO and routed and signed off on those written after it, which
+keep the same abstract. Sign-off's timing, electrical, clock and constraint
+checks pass on bank_r12, whose full sign-off ended open on its record check
+alone, and the timing checks pass on walker_r8.
+
+The block is not signed off. At the top's sign-off setup misses by 28.4 ps
+at SS on 3 endpoints and hold by 9.8 ps at FF on 20 endpoints, 418 pins are
+over the slew limit at SS, and the clock check fails on port skew and
+clock slew (mmu_r16, see `Clocks`_). Its levels check stays open until the
+partitions' own full runs pass. An ECO of mmu_r16, to be named mmu_r17, is
+being routed. The timing, slew and clock-arrival figures of the top quoted
+here are those of mmu_r16 and will change with it.
 
 Outlines
 --------
@@ -34,17 +42,17 @@ outline.
    * - ``mmu``
      - 452.496 x 214.130
      - 96,893
-     - mmu_r14
+     - mmu_r16
    * - ``mmu_bank``
      - 160.000 x 99.000
      - 15,840
-     - bank_r10
+     - bank_r12
    * - ``mmu_walker``
      - 84.000 x 148.000
      - 12,432
-     - walker_r6
+     - walker_r8
 
-.. list-table:: Partitions in the top (mmu_r14)
+.. list-table:: Partitions in the top (mmu_r16)
    :header-rows: 1
 
    * - Instance
@@ -77,7 +85,7 @@ The top's own cells stand in the front end (x 0 to 18.048), the back end
 452.496, y 150.160 to 214.130) and the port strip east of the walker (x
 446.016 to 452.496). The central channel (y 101.160 to 113.136) is 11.976 um
 wide, and the vertical channel between the bank columns (x 178.048 to
-190.032) and the back end are 11.984 um wide (mmu_r14).
+190.032) and the back end are 11.984 um wide (mmu_r16).
 
 Pins
 ----
@@ -90,7 +98,7 @@ apart from ``clk``, ``rst_n`` and ``axi_clk``, which are 0.24 um deep. The
 partitions' pins are 0.24 um deep and at least 0.288 um apart. Positions
 are the pin centres along the edge.
 
-.. list-table:: Pins of ``mmu`` (mmu_r14)
+.. list-table:: Pins of ``mmu`` (mmu_r16)
    :header-rows: 1
 
    * - Ports
@@ -143,7 +151,7 @@ The bank's pins are given in its own coordinates as drawn (R0). In the
 upper row (MX) y is mirrored, so the pins near the north end of a lower
 bank and near the south end of an upper bank both face the central channel.
 
-.. list-table:: Pins of ``mmu_bank`` (bank_r10)
+.. list-table:: Pins of ``mmu_bank`` (bank_r12)
    :header-rows: 1
 
    * - Ports
@@ -187,7 +195,7 @@ bank and near the south end of an upper bank both face the central channel.
      - the horizontal straps of its grid
      - 
 
-.. list-table:: Pins of ``mmu_walker`` (walker_r6)
+.. list-table:: Pins of ``mmu_walker`` (walker_r8)
    :header-rows: 1
 
    * - Ports
@@ -290,21 +298,21 @@ alone for signals, and its M7 power straps.
 
 The four SRAMs of a bank stand flush with its south edge (y 0.576 to
 84.576), ways 0 to 3 at x 10.540, 40.260, 96.980 and 126.700, as MY, R0,
-MY, R0 (bank_r10). The two SRAMs of the walker are stacked in its
-south-west corner at x 0.540, y 0.576 and 50.352, both MY (walker_r6).
+MY, R0 (bank_r12). The two SRAMs of the walker are stacked in its
+south-west corner at x 0.540, y 0.576 and 50.352, both MY (walker_r8).
 
 Power
 -----
 
 ``mmu`` takes VDD and VSS on its M9 straps, 21 of each, 1.6 um wide at a
 pitch of 21.6 um. The first VSS strap is centred at x 5.080 and the first
-VDD strap at x 8.280 (mmu_r14). The block's IR drop is counted from these
+VDD strap at x 8.280 (mmu_r16). The block's IR drop is counted from these
 straps, so the chip's grid should reach each of them. The block's grid
 reaches each partition from its M7 straps, which cross the partition and
 are joined by vias (0.078 um cut pitch) to its M6 straps wherever they
 cross them, so a partition needs no other supply connection.
 
-.. list-table:: Power grid (mmu_r14, bank_r10, walker_r6)
+.. list-table:: Power grid (mmu_r16, bank_r12, walker_r8)
    :header-rows: 1
 
    * - Layer
@@ -335,7 +343,7 @@ cross them, so a partition needs no other supply connection.
    * - M8
      - horizontal
      - 1.6
-     - 21.6
+     - 10.8
      - ``mmu``
    * - M9
      - vertical
@@ -344,7 +352,9 @@ cross them, so a partition needs no other supply connection.
      - ``mmu``, the block's supply pins
 
 The bank's M5 straps are 2.7 um apart, because a clock buffer at the end of
-a rail 5.4 um from the next via stack dropped 1.2% of the supply. The SRAMs
+a rail 5.4 um from the next via stack dropped 1.2% of the supply. The top's
+M8 straps run at the M7 pitch, because at twice that pitch the drop to the
+banks' supply pins alone exceeded the top's share of the limit. The SRAMs
 take their supply on M4 rails across the macro, reached from the M5 straps
 that run over it.
 
@@ -364,23 +374,24 @@ for each ``fakeram7_64x256``.
      - Run
    * - ``mmu``
      - 2.0%
-     - 18.4% (fails, 421 cells in the top row of the central channel at y 112.05 um)
-     - 1.79%
-     - mmu_r14
+     - 0.79%
+     - 0.80%
+     - mmu_r16
    * - ``mmu_bank``
      - 1.0%
-     - 0.26%
-     - 0.20%
-     - bank_r10
+     - at most 0.36%
+     - at most 0.36%
+     - bank_r12
    * - ``mmu_walker``
      - 1.0%
-     - 0.31%
-     - 0.30%
-     - walker_r5
+     - not measured
+     - not measured
+     - walker_r8
 
-The block draws 140.3 mW in the testbench's workload at TT, the
-partitions included (mmu_r14). A bank draws 27.1 mW (bank_r10) and the
-walker 18.7 mW (walker_r5).
+The top's own cells draw 13.3 mW in the testbench's workload at TT, a
+figure that leaves out the partitions (mmu_r16). A bank draws 27.0 mW
+(bank_r12). The walker's power, and the block's with its partitions
+included, were not measured on these runs.
 
 Clocks
 ------
@@ -408,47 +419,52 @@ central channel, and delays the top's own registers into the window.
      - Run
    * - partition clock pins, from the ``clk`` pin
      - 140 to 170 ps, equal for all five
-     - banks 162.5 to 164.6 ps, walker 158.5 ps (late arrival with OCV, sign-off parasitics)
-     - mmu_r14, read on its routed database for these notes
+     - banks 158.4 to 162.6 ps, walker 152.5 ps (late arrival with OCV, sign-off parasitics)
+     - mmu_r16, read on its routed database for these notes
    * - bank tree, from its clock pin
      - 280 ps plus or minus 20
-     - mean 282.2 ps, skew 19.3 ps
-     - bank_r10
+     - mean 281.8 ps, skew 21.6 ps
+     - bank_r12
    * - walker tree, from its clock pin
      - 280 ps plus or minus 20
-     - mean 278.7 ps, skew 17.2 ps
-     - walker_r5
+     - mean 280.4 ps, skew 20.8 ps
+     - walker_r8
    * - bank registers, SRAM clock pins
      - 400 to 500 ps
-     - 444 to 468 ps, 424 to 427 ps
-     - mmu_r14, flat timing
+     - 441 to 469 ps, 416 to 430 ps
+     - mmu_r16, flat timing
    * - walker registers, SRAM clock pins
      - 400 to 500 ps
-     - 454 to 473 ps, 437 to 439 ps
-     - mmu_r14, flat timing
+     - 448 to 471 ps, 429 to 432 ps
+     - mmu_r16, flat timing
    * - top registers, ``clk`` and ``axi_clk``
      - 400 to 500 ps
-     - 438 to 579 ps, mean 451.6 ps on ``clk`` and 449.3 ps on ``axi_clk``
-     - mmu_r14, flat timing
+     - 428 to 578 ps on ``clk``, 467 to 474 ps on ``axi_clk``
+     - mmu_r16, flat timing
    * - insertion, skew
      - at most 595 ps, at most 100 ps
-     - 578.6 ps, 154.5 ps (fails), and at FF 423.0 ps, 152.6 ps
-     - mmu_r14, flat timing
+     - 578.1 ps, 161.9 ps (fails), and at FF 411.6 ps, 148.6 ps
+     - mmu_r16, flat timing
 
-The top's registers spread beyond the window because leaf buffers of the
-top's tree in the back end stand far from their drivers, with up to 273 ps
-of slew at a leaf buffer (mmu_r14). The top's tree is being rebuilt with
-smaller clusters, so these figures will change with the next top run.
+The top's own registers spread beyond the window (mmu_r16). In mmu_r14 the
+same spread already showed in the placement estimate right after the top's
+tree, so it comes from the tree builder and not from routing. At the top's
+sign-off the port register ``u_inv/wi_epn[1]`` is clocked 56.3 ps before
+the mean arrival of ``clk``, against at most 55.6 ps, and six of the top's
+register clock pins see up to 86.2 ps of slew at TT, against at most 60 ps
+(mmu_r16). These figures will change with mmu_r17.
 
 Port budgets
 ------------
 
 A budget is the delay outside the level's boundary, counted from the clock
 arrival at the level's own registers. The constraints take the register
-nearest the mean arrival of each clock as the reference. In the hand-off
-constraints of ``mmu`` that is ``u_back/u_queue/entry_key[2][401]`` for
-``clk`` and ``u_axi/req_wdata[28]`` for ``axi_clk`` (mmu_r14 at SS). The
-latest delay bounds setup and the earliest bounds hold.
+nearest the mean arrival of each clock as the reference. On the routed top
+at SS the mean arrivals are 456.5 ps on ``clk`` and 441.9 ps on
+``axi_clk``, each midway between early and late, and the references are
+``u_back/u_queue/entry_key[2][326]`` and ``u_axi/ar_addr[8]`` (mmu_r16).
+Both may change with mmu_r17. The latest delay bounds setup and the
+earliest bounds hold.
 
 .. list-table:: Budgets of ``mmu``
    :header-rows: 1
@@ -527,10 +543,44 @@ group, with the delays measured in each placement, is in
 
 The partitions' constraints drive every input from a
 ``BUFx2_ASAP7_75t_R`` and load every output with 5 fF. The partition views
-of this hand-off (bank_r10, walker_r6) were closed under the first budgets,
-722 ps / 0 for every port and 650 ps / 0 for the walker's L2 ports, while
-their hand-off constraints hold the rebudget. Their layouts have not been
-timed against the rebudget yet.
+of this hand-off were hardened under these budgets. Each level's own
+sign-off timing and the port slack in flat timing of the routed top give
+the following.
+
+.. list-table:: Partition timing under the rebudget
+   :header-rows: 1
+
+   * - Figure
+     - ``mmu_bank``
+     - ``mmu_walker``
+     - Run
+   * - own setup at SS, ``func``
+     - +11.0 ps
+     - +32.5 ps
+     - bank_r12, walker_r8
+   * - own hold at FF, ``func``
+     - +7.1 ps
+     - +9.2 ps
+     - bank_r12, walker_r8
+   * - own hold in ``shift``
+     - +28.6 ps (SS)
+     - +9.2 ps
+     - bank_r12, walker_r8
+   * - worst port setup, flat at SS
+     - +63.6 ps (``u_bank3``)
+     - -25.8 ps
+     - mmu_r16
+   * - worst port hold, flat at FF
+     - +18.6 ps (``u_bank2``)
+     - +9.8 ps
+     - mmu_r16
+
+Every bank port meets setup and hold in all four placements at both
+corners under the one bank constraint set. The walker's miss at SS is a
+path from ``u_walker/wd_id[0]`` through the back end's queue logic, of
+which the walker's own part (158 ps from its clock to the port) is within
+its budget, so the miss lies in the top (mmu_r16). The flat figures will
+change with mmu_r17.
 
 Constraints by mode
 -------------------
@@ -539,8 +589,11 @@ Each level has one constraint file for the modes ``func`` and ``shift``.
 The flow also uses a merged mode, with functional periods and the test
 pins left free so that shift paths are repaired for hold as well, and
 before the tree it sets the planned clock latencies as ideal (450 ps at
-the top's registers, 170 ps at the partition clock pins). Neither is part
-of the hand-off. Every level derates cells and nets by 5% early and late.
+the top's registers, 170 ps at the partition clock pins). In the
+partitions' merged mode each port's earliest delay is the lesser of its
+budget and 0 ps, because shift mode gives the same outside path no hold
+allowance. Neither is part of the hand-off. Every level derates cells and
+nets by 5% early and late.
 
 .. list-table:: Exceptions
    :header-rows: 1
@@ -600,7 +653,11 @@ configuration. In shift mode ``test_mode`` takes both resets straight from
 their pins.
 
 Each partition takes its ``rst_n`` from a flop of its own in the top, which
-stands 2 um outside the partition's ``rst_n`` pin (mmu_r11). The partitions
+stands 1.9 to 2.4 um outside the partition's ``rst_n`` pin. The flop's
+inverted output reaches the pin through an inverter (for ``u_bank0`` behind
+a buffer as well), and placement put the inverter 1.6 um from the walker's
+pin, 15 to 16 um from those of ``u_bank1`` and ``u_bank3``, and 82 um away
+in the front end for ``u_bank0`` and ``u_bank2`` (mmu_r16). The partitions
 therefore enter and leave reset one edge after the top's logic.
 
 Scan
@@ -631,8 +688,11 @@ SRAMs are not accessed in shift mode and are not covered by scan.
    * - 28
      - top, ``axi_clk``
 
-The chains hold 19,818 flops, the longest 847, and every chain shifts its
-pattern in simulation of the final netlists (mmu_r14).
+The chains hold 19,818 flops, 713 or fewer in a bank chain, 537 or fewer in
+a walker chain and 847 or fewer in a chain of the top, traced from each
+``scan_in`` bit to its ``scan_out`` bit on the final layouts (mmu_r16,
+bank_r12, walker_r8). The shift simulation through every chain was last
+run on the placed top of mmu_r11 and has not been run on these layouts.
 
 L2 side
 -------
@@ -679,7 +739,7 @@ not rebuilt.
      - Source
    * - ``LEVEL.gds``
      - layout, in which ``mmu`` holds the partitions and every macro
-     - the final layout of each level (mmu_r14, bank_r10, walker_r6)
+     - the final layout of each level (mmu_r16, bank_r12, walker_r8)
    * - ``LEVEL.lef``
      - abstract with pins, supply straps and obstructions (see `Layers, halos and keep-outs`_)
      - for ``mmu`` written from its final database, for the partitions their views
@@ -713,11 +773,15 @@ Not checked
 The following were not run for this hand-off.
 
 * The hand-off Liberty of ``mmu`` against flat timing of the levels (it was
-  compared with the top's own netlist at SS and FF, see the run record
-  Partition views against flat timing), and the partitions' views against
-  their own layouts at TT and FF.
-* The partitions' layouts against their rebudgeted constraints, which waits
-  for bank_r11 and walker_r7, and flat timing under those budgets.
+  compared with the top's own netlist of mmu_r16 at SS and FF, see the run
+  record Partition views against flat timing), the views of bank_r12 and
+  walker_r8 against flat timing (the view script was compared on those of
+  bank_r10 and walker_r6), and every typical view.
+* The full sign-off of walker_r8, of which only the parasitics and timing
+  checks are recorded, so its static IR drop and power were not measured.
+* The ECO of mmu_r16 (mmu_r17), which was still being routed.
+* The shift simulation through every chain of mmu_r16, bank_r12 and
+  walker_r8.
 * Static IR drop with the chip's grid above M9, dynamic drop and
   electromigration.
 * The abstracts against a chip-level router, and the spacing that the chip
