@@ -597,7 +597,7 @@ The testbench must observe the following.
 Floorplan
 ---------
 
-The die is 452.5 by 214.1 um (96,890 um2), laid out as below (routed top of mmu_r16). The banks
+The die is 452.5 by 214.1 um (96,893 um2), laid out as below (routed top of mmu_r16). The banks
 form a 2 by 2 array between the front end on the west edge and the walker on the east edge.
 
 .. list-table:: Regions
@@ -644,7 +644,7 @@ form a 2 by 2 array between the front end on the west edge and the walker on the
      - 0 to 150.2
      - buffers of the L2 port
 
-The channels between partitions are 12 um or just under (11.976 to 11.984 um measured on mmu_r14, whose plan mmu_r16 keeps, rounded down to the
+The channels between partitions are 12 um or just under (11.976 to 11.984 um on mmu_r16, rounded down to the
 site grid): the central channel (y 101.2 to 113.1), the vertical channel between the bank columns
 (x 178.0 to 190.0) and the back end (x 350.0 to 362.0). The west banks take their requests straight from
 the front end. The east banks take theirs through the west half of the
@@ -657,13 +657,7 @@ horizontal layers of a 12 um channel hold 89 tracks on M2 (two in each
 about 395 after the global router's 25% adjustment. The two halves are
 therefore planned at about 76% and 67% of the routable tracks.
 
-The bank has its request, response and ``slot_req`` pins on its west edge
-and its command, miss and credit pins on its east edge, grouped toward its
-north end, with its clock, reset and test pins at the middle of its north
-edge. The upper row is mirrored about the x axis, so the pins of all four
-banks face the central channel.
-
-.. list-table:: Top pins
+.. list-table:: Top pins (mmu_r16)
    :header-rows: 1
 
    * - Side
@@ -676,23 +670,46 @@ banks face the central channel.
      - ``l2_*`` beside the walker's L2 flops, ``inv_*`` toward the control corner
      - 391
    * - north
-     - ``clk`` and ``axi_clk`` above the vertical channel, ``rst_n``, ``axi_rst_n`` and ``s_axi_*`` above the control corner
+     - ``rst_n``, ``clk`` and ``axi_clk`` above the vertical channel, ``axi_rst_n`` and ``s_axi_*`` above the control corner
      - 116
    * - south
-     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, each chain's pins below its partition
-     - 58
+     - ``test_mode``, ``scan_en``, ``scan_in``, ``scan_out``, the pins of the bank chains below the west end of their bank column, of the walker's chains below the walker and of the top's chains below the front end
+     - 60
+
+The bank has its request, response and ``slot_req`` pins on its west edge
+and its command, miss and credit pins on its east edge, grouped toward its
+north end, with its clock and reset pins at the middle of its north edge.
+Its test pins are at the south end of its west edge. The upper row is
+mirrored about the x axis, so the pins of all four banks face the central
+channel.
+
+.. list-table:: Bank pins (bank_r12)
+   :header-rows: 1
+
+   * - Side
+     - Ports
+     - Pins
+   * - west
+     - ``req_*``, ``rsp_*`` and ``slot_req`` toward the north end, ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out`` at the south end (y 1.980 to 4.572)
+     - 163
+   * - east
+     - ``cmd_*`` and ``miss_*`` toward the north end
+     - 175
+   * - north
+     - ``clk`` and ``rst_n`` at the middle
+     - 2
 
 Inside a bank the four macros stand in a row on the edge away from the
 central channel, in two facing pairs. The SRAM pins are on the macro's west
 edge, so the first macro of each pair is MY and the second R0, and their
-pins face the 17 um channel between them, which holds the compare logic of
+pins face the 13 um channel between them, which holds the compare logic of
 the two ways. Valid bits, pseudo-LRU state and the command queue sit between
-the pairs, and the boundary flops in the 15 um band along the central
+the pairs, and the boundary flops in the 14.4 um band along the central
 channel and at the west and east edges. The macros stand on the partition
 edge because rows shorter than 14 um get no tap. The positions below are
-the first placement, in bank coordinates of the R0 orientation.
+in bank coordinates of the R0 orientation.
 
-.. list-table:: Bank macros
+.. list-table:: Bank macros (bank_r12)
    :header-rows: 1
 
    * - Way
@@ -701,27 +718,46 @@ the first placement, in bank coordinates of the R0 orientation.
      - y (um)
    * - 0
      - MY
-     - 15.0 to 31.7
-     - 0 to 84
+     - 10.540 to 27.260
+     - 0.576 to 84.576
    * - 1
      - R0
-     - 48.7 to 65.4
-     - 0 to 84
+     - 40.260 to 56.980
+     - 0.576 to 84.576
    * - 2
      - MY
-     - 91.4 to 108.2
-     - 0 to 84
+     - 96.980 to 113.700
+     - 0.576 to 84.576
    * - 3
      - R0
-     - 125.2 to 141.9
-     - 0 to 84
+     - 126.700 to 143.420
+     - 0.576 to 84.576
 
 Inside the walker the two walk cache macros are stacked at the south end of
-its west side (x 0 to 33.25, y 0 to 93.6), MY so that their pins face the
-engines. The L2 flops sit on the east edge next to the L2 pins. The walker's
-clock pin is on its west edge at the height of the central channel, where
-the top's tree crosses the back end, and its other pins are on its north
-edge toward the control corner.
+its west side (x 0.540 to 33.790, y 0.576 to 47.376 and 50.352 to 97.152 in
+walker_r8), MY so that their pins face the engines. The L2 flops sit on the
+east edge next to the L2 pins. The walker's clock and reset pins are on its
+west edge at the height of the central channel, where the top's tree
+crosses the back end.
+
+.. list-table:: Walker pins (walker_r8)
+   :header-rows: 1
+
+   * - Side
+     - Ports
+     - Pins
+   * - west
+     - ``rst_n`` and ``clk`` at the height of the central channel, ``wd_*`` above them toward the back end
+     - 139
+   * - east
+     - ``l2_*``, centred, facing the top's L2 pins
+     - 260
+   * - north
+     - ``ptcr_*``, ``walk_enable``, ``wr_*``, ``wi_*`` and ``ev_cas`` toward the control corner
+     - 213
+   * - south
+     - ``test_mode``, ``scan_en``, ``scan_in`` and ``scan_out``, east of the macros
+     - 14
 
 Partitions route on M1 to M6, with their power grid up to M6. The top routes
 signals on M1 to M7, with M7 running north and south over the partitions,
@@ -870,9 +906,9 @@ synthesis, and the regions of `Floorplan`_ move with it.
      - 84 x 148 um (12,432)
      - 50.7%
 
-The bank's height is set by its macros (84 um) and the 15 um band along
-the channel, and its width follows. The walker keeps the area of the sizing
-formula, but is 148 um tall rather than 179, so that the control corner
+The bank's height is set by its macros (84 um, 0.576 um above the south
+edge) and the 14.4 um band along the channel, and its width follows. The
+walker keeps the area of the sizing formula, but is 148 um tall rather than 179, so that the control corner
 above it holds the top's miss queue, invalidation sequencer and registers. The top's planned 11,000 cells needed
 about 3,000 um2 at 54%. Its 33,565 cells of the first synthesis need about
 9,200 um2, against 8,800 um2 in the front end, the back end and the control
