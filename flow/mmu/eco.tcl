@@ -1,10 +1,11 @@
-# ECO on the routed top, read against sign-off's extracted parasitics of both corners: design
-# repair for the slew misses on nets whose routes run round the partitions, then setup and hold
-# repair. Unchanged cells stay where they are, and only the nets of new, resized or moved cells
-# are routed again.
+# ECO on the routed top, read against sign-off's extracted parasitics of both corners: clock sinks
+# out of line, design repair for the slew misses on nets whose routes run round the partitions,
+# then setup and hold repair. Unchanged cells stay where they are, and only the nets of new,
+# resized or moved cells and of changed clock nets are routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source flow/mmu/partitions.tcl
+source flow/mmu/eco_clock.tcl
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
@@ -33,8 +34,14 @@ foreach inst [$block getInsts] {
   }
 }
 
+# clock sinks first, so that hold repair sees their new arrivals
+set clock_nets [eco_clock_slow_sinks 58 50 15 30 BUFx6f_ASAP7_75t_L]
+lappend clock_nets {*}[eco_clock_early_leaves clk 25 BUFx24_ASAP7_75t_L]
+
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup_margin 0 -hold_margin 10 -repair_tns 100 -verbose
+repair_timing -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
+utl::info FLW 954 [format "After repair (new nets unextracted): setup %.1f ps, hold %.1f ps, %d misses." \
+  [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [slew_violations]]
 
 # only new and resized cells move, each kept a site from its neighbours
 set moving {}
@@ -71,6 +78,12 @@ foreach inst [$block getInsts] {
   }
 }
 utl::info FLW 951 "$changed cells new, resized or moved."
+foreach name [lsort -unique $clock_nets] {
+  set net [$block findNet $name]
+  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
 
 # Access points are found again for every cell. With those of the first routing kept, the SI pin of
 # an unchanged scan flop beside new cells had none left (DRT-1231).
