@@ -177,6 +177,16 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - 0 (router)
      - 
      - `mmu_r16`_
+   * - mmu_r17
+     - top
+     - ECO, stopped in detailed routing
+     - +7.0 (ECO estimate)
+     - 
+     - +10.0 (ECO estimate)
+     - 
+     - 7 (router, not finished)
+     - 
+     - `mmu_r17`_
    * - bank_r11
      - bank
      - GDS, timing checks
@@ -402,4 +412,5 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _bank_r12: bank_r12.rst
 .. _walker_r8: walker_r8.rst
 .. _mmu_r16: mmu_r16.rst
+.. _mmu_r17: mmu_r17.rst
 .. _views_correlation: views_correlation.rst
