@@ -377,6 +377,26 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - 0
      - 3230
      - `walker_r5`_
+   * - bank_r13
+     - bank
+     - GDS, full sign-off (PASS)
+     - +4.8 (sign-off)
+     - 0
+     - +6.0 (FF)
+     - 0
+     - 0
+     - 2522
+     - `bank_r13`_
+   * - walker_r9
+     - walker
+     - GDS, full sign-off (rtl check failed)
+     - +23.9 (sign-off)
+     - 0
+     - +8.8 (FF)
+     - 0
+     - 0
+     - 3265
+     - `walker_r9`_
 
 .. _mmu_r1: mmu_r1.rst
 .. _mmu_r2: mmu_r2.rst
@@ -414,3 +434,5 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _mmu_r16: mmu_r16.rst
 .. _mmu_r17: mmu_r17.rst
 .. _views_correlation: views_correlation.rst
+.. _bank_r13: bank_r13.rst
+.. _walker_r9: walker_r9.rst

@@ -1,18 +1,18 @@
 name,figure,value
 mmu_bank,bench_hit_latency_cycles,7
 mmu_bank,bench_lookups_per_kcycle,2000
-mmu_bank,cell_area_um2,2522.76
+mmu_bank,cell_area_um2,2522.33
 mmu_bank,core_area_um2,15527.8
 mmu_bank,die_area_um2,15840
 mmu_bank,excepted_endpoints,0
 mmu_bank,exceptions,4
-mmu_bank,hold_slack_ns,0.00711
+mmu_bank,hold_slack_ns,0.00595
 mmu_bank,period_ns,1.111
-mmu_bank,power_mw,26.997
-mmu_bank,setup_slack_ns,0.011023
+mmu_bank,power_mw,26.995
+mmu_bank,setup_slack_ns,0.004839
 mmu_bank,synth_cells,16865
 mmu_bank,timed_endpoints,12824
-mmu_bank,wire_length_um,164649
+mmu_bank,wire_length_um,164700
 mmu_walker,bench_hit_latency_cycles,7
 mmu_walker,bench_lookups_per_kcycle,2000
 mmu_walker,cell_area_um2,3265.16
@@ -20,10 +20,10 @@ mmu_walker,core_area_um2,12174.9
 mmu_walker,die_area_um2,12432
 mmu_walker,excepted_endpoints,0
 mmu_walker,exceptions,4
-mmu_walker,hold_slack_ns,0.009226
+mmu_walker,hold_slack_ns,0.0088
 mmu_walker,period_ns,1.111
-mmu_walker,power_mw,18.7184
-mmu_walker,setup_slack_ns,0.032461
+mmu_walker,power_mw,18.7191
+mmu_walker,setup_slack_ns,0.023915
 mmu_walker,synth_cells,22073
 mmu_walker,timed_endpoints,14586
-mmu_walker,wire_length_um,186580
+mmu_walker,wire_length_um,186542
