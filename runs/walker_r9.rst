@@ -1,5 +1,5 @@
-walker_r9: walker_r8 rebuilt from an empty build folder, rtl check fails
-========================================================================
+walker_r9: walker_r8 rebuilt from an empty build folder, full sign-off PASS at the second run
+============================================================================================
 
 walker_r9 is the walker built again from a clean checkout and an empty build folder, with the
 steps of ``make signoff`` for the walker run one by one at five threads: ``make walker-final``, two
@@ -40,8 +40,14 @@ the same synthesis. The rtl check run alone on the same database
 
 So the same check on the same netlist and RTL passes alone and failed inside the full run, which
 ran for 9,904 s on a machine shared with two other sign-off runs and the top's flow. A second full
-run on the same database (build/signoff/mmu_walker_full2) was started to settle the walker's
-verdict.
+run on the same database (``signoff run signoff/mmu_walker.toml -j 5 --record``,
+build/signoff/mmu_walker_full2, beside the top's sign-off run) passed every check, the rtl check
+among them (7 of 7 items)::
+
+  SIGNOFF PASS mmu_walker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Its figures equal the first run's in runs/signoff.csv. The cause of the first run's rtl failure is
+not known: the inputs were the same, and the tool's report gives no reason beyond its pairing.
 
 =============================== ================= =================
 Figure (sign-off)               walker_r8         walker_r9
@@ -57,5 +63,5 @@ Static IR drop (VDD, VSS)       0.37%             0.32%, 0.37%
 DRC, LVS                        0, pass           0, pass
 Utilization                     52.8%             52.8%
 rtl check                       pass              fail (see above)
-Verdict                         OPEN (record)     FAIL (rtl)
+Verdict                         OPEN (record)     FAIL (rtl), then PASS
 =============================== ================= =================

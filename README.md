@@ -10,20 +10,20 @@ steers requests to the banks, queues misses and sequences invalidations.
 
 <img src="runs/mmu_r16_routing.png" width="640" alt="routed top level mmu_r16: the top's own routing in the west strip, the channels, the back end and the control corner above the walker">
 
-The design is **not signed off**. Both partitions were hardened again under
-one port budget table each, derived from flat timing of the routed top
-(the rebudget, partition document section Port budgets), and pass every
-check of their full sign-off runs (bank_r12, walker_r8), which ended SIGNOFF
-OPEN with only their record open; the records have since been written and
-both runs are being repeated. The
-top (`mmu_r16`, routed to GDS with no router violation on these partitions)
-misses setup by 28.4 ps at SS on 3 endpoints and hold by 9.8 ps at FF on 20,
-418 pins exceed the slew limit on nets that must run round a bank, and its own
-clock tree spreads its registers from 428 to 578 ps (flat skew 161.9 ps
-against 100 ps, port register skew 56.3 ps against 55.6 ps). Static IR drop,
-DRC, LVS, equivalence, gate simulation, coverage and mutants pass at every
-level. The open items and
-their figures are listed in `signoff/pending` and under [Status](#status).
+The design is **not signed off**. Every level was rebuilt from a clean
+checkout with an empty build folder by the steps of `make signoff`, run one
+by one (records bank_r13, walker_r9, mmu_r18). Both partitions' full
+sign-off runs say **SIGNOFF PASS**: the bank's at once, the walker's at its
+second full run, since the first failed its rtl check alone, which passes on
+the same database (record of walker_r9). The top (`mmu_r18`, routed to GDS
+with no router violation) ends SIGNOFF OPEN: it misses setup by 57.3 ps at
+SS on 34 endpoints and hold by 23.2 ps at FF on 10, 419 pins exceed the slew
+limit on nets that must run round a bank, 2 register clock pins exceed the
+clock slew limit, and its own clock tree spreads its registers so that flat
+skew stays over 100 ps. An ECO of the top on sign-off's parasitics repairs
+setup, hold and slew in its estimate, but its routing has not yet ended
+clean (records of mmu_r17 and mmu_r19). The open items and their figures are
+listed in `signoff/pending` and under [Status](#status).
 
 The RTL is frozen at commit af04adb. A later RTL change needs a reason from a
 report, a review or a failing test, written in its commit.
@@ -32,61 +32,34 @@ report, a review or a failing test, written in its commit.
 
 Figures come from the runs named, whose records are under `runs/`. Slack is
 at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM views and the
-specification's uncertainty. Sign-off figures are from `signoff run` of
-each level at commit 7f525e7 or later with no change to the design: bank_r12
-(build folder `signoff/mmu_bank`), walker_r8 (`signoff/mmu_walker`) and
-mmu_r16 (`signoff/mmu`). No `make signoff` run from a clean checkout has
-been made yet, so this table does not come from one. Every figure that rests
-on the kit's typical-only SRAM models is an estimate.
+specification's uncertainty. Sign-off figures are from the full `signoff run`
+of each level with `--record` on the rebuilt databases: bank_r13
+(`build/signoff/mmu_bank`), walker_r9 (`build/signoff/mmu_walker_full2`) and
+mmu_r18 (`build/signoff/mmu`). These runs are the steps of `make signoff`
+run by hand, side by side; the top's ECO round that `make signoff` also runs
+was left out, so this table does not come from one whole `make signoff` run.
+Every figure that rests on the kit's typical-only SRAM models is an
+estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +11.0 ps, walker +32.5 ps; top -28.4 ps on 3 endpoints | `bank_r12`, `walker_r8`, `mmu_r16` (sign-off) |
-| Hold at FF | slack at least 0 | bank +7.1 ps, walker +9.2 ps; top -9.8 ps on 20 endpoints | `bank_r12`, `walker_r8`, `mmu_r16` (sign-off) |
-| Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | 56.3 ps; 86.2 ps on 6 pins (top's own tree) | `mmu_r16` (sign-off) |
-| Partition tree from its clock pin | 280 ps plus or minus 20 | bank mean 281.8 ps, skew 21.6 ps; walker 280.4 ps, 20.8 ps | `bank_r12`, `walker_r8` (sign-off) |
-| Flat insertion, skew | 595 ps, 100 ps | 578.1 ps, 161.9 ps at SS; partitions' registers and SRAMs at 416 to 471 ps, the top's own at 428 to 578 ps | `mmu_r16`, `make checks-flat` |
-| Bank boundary (rebudget) | every port meets setup and hold in every placement | every bank port in all four placements at SS and FF (least +63.6 ps setup, +18.6 ps hold); walker ports meet hold, one setup path misses by 25.8 ps in the top's logic | `mmu_r16`, `runs/bank_boundary.rst` |
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS; walker PASS (second full run; the first failed its rtl check alone); top OPEN, every miss listed as pending | `bank_r13`, `walker_r9`, `mmu_r18` |
+| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +4.8 ps, walker +23.9 ps; top -57.3 ps on 34 endpoints | `bank_r13`, `walker_r9`, `mmu_r18` (sign-off) |
+| Hold at FF | slack at least 0 | bank +6.0 ps, walker +8.8 ps; top -23.2 ps on 10 endpoints | `bank_r13`, `walker_r9`, `mmu_r18` (sign-off) |
+| Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | skew passes; 124.6 ps on 2 pins (top's own tree) | `mmu_r18` (sign-off) |
+| Partition tree from its clock pin | 280 ps plus or minus 20 | bank mean 281.7 ps, skew 21.5 ps; walker 280.6 ps, 20.7 ps | `bank_r13`, `walker_r9` (sign-off) |
+| Flat insertion, skew | 595 ps, 100 ps | 559.4 ps; skew 152.5 ps at SS, 139.5 ps at FF; partitions' registers and SRAMs at 407 to 479 ps, the top's own at 430 to 559 ps | `mmu_r18`, `make checks-flat` |
+| Bank boundary (rebudget) | every port meets setup and hold in every placement | measured on mmu_r16: every bank port in all four placements at SS and FF (least +63.6 ps setup, +18.6 ps hold); walker ports meet hold, one setup path misses by 25.8 ps in the top's logic | `mmu_r16`, `runs/bank_boundary.rst` |
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
-| Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | `mmu_r16`, `bank_r12`, `walker_r8` (sign-off) |
-| Mutants caught | at least 85% of the draw (control 70%) | top 28 of 30, bank 30 of 30, walker 26 of 30 (control 100% at each) | `mmu_r16`, `bank_r12`, `walker_r8` (sign-off) |
-| Static IR drop | 2% a rail at the top, 1.0% in a partition | bank 0.36%, walker 0.37%; top 0.79% VDD, 0.80% VSS with the partitions' own power left out (mmu_r14: 18.4% VDD in the central channel's top row) | `bank_r12`, `walker_r8`, `mmu_r16` (sign-off) |
-| Power (workload, TT) | none | bank 27.0 mW each, walker 18.7 mW; top 13.3 mW for its own cells only, since the partitions' runs did not yet say PASS | `bank_r12`, `walker_r8`, `mmu_r16` (sign-off) |
-| DRC, LVS | clean | 0 violations and LVS pass at every level | `bank_r12`, `walker_r8`, `mmu_r16` (sign-off) |
-| Partition utilization | 54% | bank 53.1%, walker 52.8% | `bank_r12`, `walker_r8` (sign-off) |
-| Die area (goal) | at most 97,500 um2 | 96,890 um2 (452.5 by 214.1 um) | `mmu_r16` |
-| Cells | at most 67,000 (top), 38,000 (bank), 44,000 (walker) | top 32,513, bank 16,865, walker 22,073 after synthesis | `mmu_r16`, `bank_r12`, `walker_r8` (sign-off) |
-
-## Layout of the repository
-
-| Folder | Contents |
-|---|---|
-| `rtl/` | SystemVerilog, one module per file; `mmu_pkg` holds every field layout and size |
-| `tb/` | the self-checking top-level testbench, its L2 memory model and reference, and the SRAM simulation models |
-| `model/` | the Python reference model and the two Murphi protocol models |
-| `tests/cases/` | inputs that the reference model generates for the bench |
-| `constraints/` | SDC by level, with the modes `func` and `shift` |
-| `flow/` | the Tcl flow library: `common/` and one folder per level with setup, floorplan, power grid, clock and ECO files |
-| `designs/`, `signoff/` | the design descriptions and sign-off configurations of each level; the `*.limits.toml` files are locked |
-| `scripts/` | the project's own checks: scan shift, reset simulation, SLVT share, flat timing, floorplan |
-| `doc/` | the specification, interface, partition boundaries, integration notes and review table (reStructuredText) |
-| `runs/` | the run table, run records, layout pictures and report excerpts |
-
-## Tools
-
-The machine provides the tools; none is installed by the project except
-`pytest`.
-
-| Tool | Used for |
-|---|---|
-| `signoff` | the project's sign-off; only SIGNOFF PASS is signed off |
-| OpenROAD flow scripts with the ASAP7 platform (`$FLOW_HOME`) | synthesis, floorplan, placement, clock tree, routing |
-| Yosys (`read_slang`), OpenROAD, OpenSTA | synthesis, layout, timing |
-| Verilator 5, Icarus Verilog 13 | bench, four-state reset simulation, scan shift simulation |
-| Python 3 with `pytest`, KLayout | reference model, scripts, pictures |
-| SymbiYosys with Yices | the bank's parity and multiple-hit proof (`make proof`) |
-| `rumur` | the Murphi models, outside CI (`make model`) |
+| Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | `mmu_r18`, `bank_r13`, `walker_r9` (sign-off) |
+| Mutants caught | at least 85% of the draw (control 70%) | top 28 of 30, bank 30 of 30, walker 26 of 30 (control 100% at each) | `mmu_r18`, `bank_r13`, `walker_r9` (sign-off) |
+| Static IR drop | 2% a rail at the top, 1.0% in a partition | bank 0.36%, walker 0.37%; top 1.58% VDD, 1.35% VSS with both partitions' power counted | `bank_r13`, `walker_r9`, `mmu_r18` (sign-off) |
+| Power (workload, TT) | none | bank 27.0 mW each, walker 18.7 mW; top 140.1 mW in all, each partition counted at its own run's figure | `bank_r13`, `walker_r9`, `mmu_r18` (sign-off) |
+| DRC, LVS | clean | 0 violations and LVS pass at every level | `bank_r13`, `walker_r9`, `mmu_r18` (sign-off) |
+| Partition utilization | 54% | bank 53.1%, walker 52.8% | `bank_r13`, `walker_r9` (sign-off) |
+| Die area (goal) | at most 97,500 um2 | 96,890 um2 (452.5 by 214.1 um) | `mmu_r18` |
+| Cells | at most 67,000 (top), 38,000 (bank), 44,000 (walker) | top 32,513, bank 16,865, walker 22,073 after synthesis | `mmu_r18`, `bank_r13`, `walker_r9` (sign-off) |
 
 ## Use
 
@@ -96,8 +69,8 @@ bench and mutants through `signoff`, the bank's parity and multiple-hit
 proof, takes the bank through global placement with its constraint, macro,
 supply and plan checks, and runs the early sign-off of every level. The long
 steps run side by side. It prints `N passed, N failed`; on a clean clone of
-commit 4907b8d with an empty HOME it gave 8 passed, 0 failed in 25.5 minutes
-on a machine busy with two sign-off runs and a routing run.
+commit 4eec42d with an empty HOME it gave 8 passed, 0 failed in 28.2 minutes
+on a machine busy with the flows of both partitions.
 
 | Command | What it does |
 |---|---|
@@ -117,14 +90,14 @@ on a machine busy with two sign-off runs and a routing run.
 
 ## Status
 
-The top closes by class in this order: an ECO on sign-off's parasitics of
-`mmu_r16` for its 3 setup endpoints, 20 hold endpoints and 418 slew pins
-(`make top-eco`), then a tree for the top's own registers that keeps them
-within 450 ps plus or minus 50, then one `make signoff` from a clean checkout.
-The flow's repair after global routing does not see the crossing nets'
-slew (record of `mmu_r16`), so those pins are left to the ECO. Three
-mismatches between the specification and the RTL found by the bench work are
-listed too. Every open item and its figure is in `signoff/pending`.
+The top closes by class in this order: an ECO on sign-off's parasitics for
+its setup, hold and slew misses (`make top-eco`), whose routing must first
+end clean (record of mmu_r17), then a tree for the top's own registers that
+keeps them within 450 ps plus or minus 50, then one whole `make signoff` from
+a clean checkout. The flow's repair after global routing does not see the
+crossing nets' slew (record of mmu_r16), so those pins are left to the ECO.
+Three mismatches between the specification and the RTL found by the bench
+work are listed too. Every open item and its figure is in `signoff/pending`.
 
 `make handoff` collects the hand-off views of every level (GDS, LEF,
 Liberty at SS, TT and FF, netlist, sign-off SPEF, SDC by mode); the
@@ -132,3 +105,25 @@ integration notes are in `doc/integration.rst`.
 
 The parity and multiple-hit handling of the bank is proved by `make proof`
 (part of `make test`), with the SRAM read data free.
+
+## Release 1.0
+
+Release 1.0 is the state of main that first carries this section, and it is
+not signed off. It holds the RTL frozen
+at af04adb, the bench, the constraint sets of both partitions after the
+rebudget (partition document, section Port budgets), the scripts that build
+every level to GDS and the hand-off views (`make handoff`), and the records of
+the runs above. Its layouts are those that the flow rebuilds from this
+commit: the bank of bank_r13 (SIGNOFF PASS), the walker of walker_r9 and the
+top of mmu_r18, the best routed databases on record. What is open:
+
+- the top's setup, hold, slew and clock slew misses, and flat skew over
+  100 ps (`mmu:slack`, `mmu:electrical`, `mmu:clocks`, `insertion_skew`,
+  `flat_timing`, `walker_output_setup`);
+- the top's levels check, which read the walker's first full run, not its
+  passing second one (`mmu:levels`);
+- no whole `make signoff` run, and no `signoff run --release` run to its end
+  at any level (`release_runs`);
+- the specification's mismatches with the RTL (`axi_write_first`,
+  `walk_cache_state`, `walk_start_sweep`) and the bank's test pin side
+  (`bank_test_pins`).
