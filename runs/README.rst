@@ -389,7 +389,7 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - `bank_r13`_
    * - walker_r9
      - walker
-     - GDS, full sign-off (rtl check failed)
+     - GDS, full sign-off (PASS at the second run)
      - +23.9 (sign-off)
      - 0
      - +8.8 (FF)
@@ -397,6 +397,26 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - 0
      - 3265
      - `walker_r9`_
+   * - mmu_r18
+     - top
+     - GDS, full sign-off (OPEN)
+     - -57.3 (sign-off)
+     - -772
+     - -23.2 (FF)
+     - 0
+     - 0
+     - 5426
+     - `mmu_r18`_
+   * - mmu_r19
+     - top
+     - ECO, detailed routing not clean
+     - +6.1 (ECO estimate)
+     - 
+     - +10.1 (ECO estimate)
+     - 
+     - 83 (router, stopped)
+     - 
+     - `mmu_r19`_
 
 .. _mmu_r1: mmu_r1.rst
 .. _mmu_r2: mmu_r2.rst
@@ -436,3 +456,5 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _views_correlation: views_correlation.rst
 .. _bank_r13: bank_r13.rst
 .. _walker_r9: walker_r9.rst
+.. _mmu_r18: mmu_r18.rst
+.. _mmu_r19: mmu_r19.rst

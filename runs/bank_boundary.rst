@@ -195,3 +195,50 @@ the register port), insertion 578.1 ps and skew 161.9 ps at SS. By level at SS t
 arrive at 441 to 469 ps and their SRAMs at 416 to 430 ps, the walker's registers at 448 to 471 ps
 and its SRAMs at 429 to 432 ps, all inside the window of 450 ps plus or minus 50, and the top's own
 registers at 428 to 578 ps (axi_clk 467 to 474 ps). The skew is the top's tree, as in mmu_r14.
+
+On the rebuilt top mmu_r18
+--------------------------
+
+The same flat timing (``make checks-flat``, both corners) on mmu_r18, the top rebuilt from an empty
+build folder on bank_r13 and walker_r9 under the same budgets, gives the least port slack of each
+placement below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - u_bank0
+     - +196.3 ps
+     - +107.6 ps
+     - +509.9 ps
+     - +13.8 ps
+   * - u_bank1
+     - +116.2 ps
+     - +128.8 ps
+     - +510.9 ps
+     - +30.2 ps
+   * - u_bank2
+     - +198.7 ps
+     - +119.4 ps
+     - +510.9 ps
+     - +9.5 ps
+   * - u_bank3
+     - +123.5 ps
+     - +149.2 ps
+     - +446.0 ps
+     - +16.1 ps
+   * - u_walker
+     - -6.6 ps
+     - +64.9 ps
+     - +208.9 ps
+     - +10.4 ps
+
+Every bank port again meets setup and hold in all four placements at both corners, the least
+margins being setup +116.2 ps on ``u_bank1`` at SS and hold +9.5 ps on ``u_bank2`` at FF. The one
+port miss is again the walker's identifier output into the back end (``wd_id[1]``, -6.6 ps at SS),
+in the top's logic. Flat timing of mmu_r18 as a whole gives setup -57.3 ps at SS and hold -23.2 ps
+at FF, both inside the top's back end, insertion 559.4 ps and skew 152.5 ps at SS (139.5 ps at FF).

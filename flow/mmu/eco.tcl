@@ -17,6 +17,52 @@ proc slew_violations {} {
   return [regexp -all {VIOLATED} $report]
 }
 
+# Nets named in the router's violation report. The router's late passes work on one tile at a time
+# and can stall on a handful of violations (mmu_r17: 7 from pass 36 to 58), so their nets lose their
+# wires and a fresh call routes them again.
+proc violation_nets {report} {
+  set names {}
+  if {![file exists $report]} {
+    return $names
+  }
+  set file [open $report]
+  foreach line [split [read $file] "\n"] {
+    if {![regexp {^\s*srcs:(.*)$} $line -> sources]} {
+      continue
+    }
+    foreach source [regexp -all -inline {\S+} $sources] {
+      if {[string match net:* $source]} {
+        lappend names [string range $source 4 end]
+      }
+    }
+  }
+  close $file
+  return [lsort -unique $names]
+}
+
+proc route_changed {report} {
+  set block [ord::get_db_block]
+  detailed_route -output_drc $report -verbose 1 -droute_end_iter 30
+  for {set round 1} {$round <= 2} {incr round} {
+    set nets {}
+    foreach name [violation_nets $report] {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} {
+        set net [$block findNet [string map {"\\" ""} $name]]
+      }
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+        lappend nets $name
+      }
+    }
+    if {![llength $nets]} {
+      return
+    }
+    utl::info FLW 955 "Routing round $round: [llength $nets] nets with violations lose their wires."
+    detailed_route -output_drc $report -verbose 1 -droute_end_iter 20
+  }
+}
+
 set block [ord::get_db_block]
 utl::info FLW 950 [format "Before: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses." \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [slew_violations]]
@@ -92,7 +138,7 @@ global_route -end_incremental
 global_connect
 # A pin of an untouched cell next to a new one can lose its access point (DRT-1231). The wires of
 # every cell within two rows of a changed one are then taken up too, and routing starts again.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} message]} {
+if {[catch {route_changed $::env(REPORTS_DIR)/eco_route_drc.rpt} message]} {
   utl::warn FLW 952 "Detailed routing stopped ($message); routing the changed cells' neighbours again."
   set reach [expr {2 * 270}]
   set boxes {}
@@ -124,7 +170,7 @@ if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -ve
     }
   }
   utl::info FLW 953 "$neighbours cells near the changed ones lose their wires."
-  detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+  route_changed $::env(REPORTS_DIR)/eco_route_drc.rpt
 }
 
 filler_placement $::env(FILL_CELLS)
