@@ -8,22 +8,21 @@ placed twice as drawn and twice mirrored, under one set of constraints. The
 ports and registers are specified in :doc:`Interface <interface>`, and the
 signals between the levels in :doc:`Partition boundaries <partitions>`.
 
-The figures below come from the run named beside each one. The views of
-the partitions are those of bank_r12 (after its two ECO rounds) and
-walker_r8 (after its ECO), both hardened under the rebudgeted port budgets,
-and the top is mmu_r16. The top was placed on the bank's views written
-before its ECO and routed and signed off on those written after it, which
-keep the same abstract. Sign-off's timing, electrical, clock and constraint
-checks pass on bank_r12, whose full sign-off ended open on its record check
-alone, and the timing checks pass on walker_r8.
+The figures below come from the run named beside each one. Most were taken
+on bank_r12 (after its two ECO rounds), walker_r8 (after its ECO) and the top
+mmu_r16. Release 1.0 holds the databases that the same scripts build from an
+empty build folder: bank_r13, walker_r9 and mmu_r18. Their outlines, pins,
+macros and grids are those given here, and their sign-off figures are in
+their run records. Where a figure below differs on them, the record of the
+rebuilt run gives the new one.
 
-The block is not signed off. At the top's sign-off setup misses by 28.4 ps
-at SS on 3 endpoints and hold by 9.8 ps at FF on 20 endpoints, 418 pins are
-over the slew limit at SS, and the clock check fails on port skew and
-clock slew (mmu_r16, see `Clocks`_). Its levels check stays open until the
-partitions' own full runs pass. An ECO of mmu_r16, to be named mmu_r17, is
-being routed. The timing, slew and clock-arrival figures of the top quoted
-here are those of mmu_r16 and will change with it.
+The block is not signed off. The bank's and the walker's full sign-off runs
+on bank_r13 and walker_r9 say SIGNOFF PASS. The top's run on mmu_r18 ends
+open: setup misses by 57.3 ps at SS on 34 endpoints and hold by 23.2 ps at
+FF on 10, 419 pins are over the slew limit at SS, and 2 register clock pins
+are over the clock slew limit (see `Clocks`_). An ECO of the top repairs
+these in its estimate, but its routing has not yet ended clean (mmu_r17,
+mmu_r19).
 
 Outlines
 --------

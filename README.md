@@ -49,7 +49,7 @@ estimate.
 | Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | skew passes; 124.6 ps on 2 pins (top's own tree) | `mmu_r18` (sign-off) |
 | Partition tree from its clock pin | 280 ps plus or minus 20 | bank mean 281.7 ps, skew 21.5 ps; walker 280.6 ps, 20.7 ps | `bank_r13`, `walker_r9` (sign-off) |
 | Flat insertion, skew | 595 ps, 100 ps | 559.4 ps; skew 152.5 ps at SS, 139.5 ps at FF; partitions' registers and SRAMs at 407 to 479 ps, the top's own at 430 to 559 ps | `mmu_r18`, `make checks-flat` |
-| Bank boundary (rebudget) | every port meets setup and hold in every placement | measured on mmu_r16: every bank port in all four placements at SS and FF (least +63.6 ps setup, +18.6 ps hold); walker ports meet hold, one setup path misses by 25.8 ps in the top's logic | `mmu_r16`, `runs/bank_boundary.rst` |
+| Bank boundary (rebudget) | every port meets setup and hold in every placement | every bank port in all four placements at SS and FF (least +116.2 ps setup at SS, +9.5 ps hold at FF); walker ports meet hold, one setup path misses by 6.6 ps in the top's logic | `mmu_r18`, `runs/bank_boundary.rst` |
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
 | Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | `mmu_r18`, `bank_r13`, `walker_r9` (sign-off) |
