@@ -798,6 +798,12 @@ near banks are delayed to match. ``axi_clk`` enters beside ``clk``, and its
 tree is delayed at its root into the same window, because its registers
 exchange data with ``clk`` registers every cycle.
 
+The top's own ``clk`` registers are split by the plan's regions: the front end, the back end
+column, the control corner and the channels. Each region has a tree of its own below a root
+buffer at the centre of its registers, fed by a trunk of buffers that stand in the channels, and
+each root is delayed until its registers' mean arrival is 450 ps. One tree over the whole die let
+its branch points fall over the partitions and spread the top's registers over about 130 ps.
+
 Budgets
 -------
 

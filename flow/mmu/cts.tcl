@@ -6,8 +6,8 @@ unset_clock_latency [all_clocks]
 unset_clock_latency [get_pins {u_bank*/clk u_walker/clk}]
 set_propagated_clock [all_clocks]
 
-# registers of clk
-delay_clock_root 450 $delay_cells
+# registers of clk: each region's root is delayed until its registers' mean arrival is 450 ps
+clock_regions_balance 450 $delay_cells
 
 # registers of axi_clk, delayed at their root in the same way
 set block [ord::get_db_block]

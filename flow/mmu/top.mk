@@ -45,7 +45,7 @@ $(MMU_RESULTS)/floorplan.scripts: $(MMU_FLOORPLAN_TCL)
 	mkdir -p $(MMU_RESULTS)
 	rm -f $(MMU_RESULTS)/2_* $(MMU_RESULTS)/3_* $(MMU_RESULTS)/4_* $(MMU_RESULTS)/5_* $(MMU_RESULTS)/6_*
 	touch $@
-$(MMU_RESULTS)/cts.scripts: flow/mmu/clock.tcl flow/mmu/cts.tcl
+$(MMU_RESULTS)/cts.scripts: flow/mmu/clock.tcl flow/mmu/clock_regions.tcl flow/mmu/cts.tcl
 	mkdir -p $(MMU_RESULTS)
 	rm -f $(MMU_RESULTS)/4_* $(MMU_RESULTS)/5_* $(MMU_RESULTS)/6_*
 	touch $@
