@@ -8,6 +8,11 @@ gui::set_display_controls "Nets/Signal" visible false
 gui::set_display_controls "Nets/Clock" visible false
 gui::set_display_controls "Nets/Power" visible false
 gui::set_display_controls "Nets/Ground" visible false
+# with MMU_PICTURE_ROUTING set, the signal and clock wires are drawn too
+if {[info exists ::env(MMU_PICTURE_ROUTING)] && $::env(MMU_PICTURE_ROUTING)} {
+  gui::set_display_controls "Nets/Signal" visible true
+  gui::set_display_controls "Nets/Clock" visible true
+}
 gui::set_display_controls "Shape Types/*" visible true
 gui::set_display_controls "Misc/Instances/Names" visible true
 gui::set_display_controls "Misc/Instances/Blockages" visible true

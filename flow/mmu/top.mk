@@ -32,7 +32,7 @@ MMU_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(MMU_WORK)/logs REPORTS_DIR=$(MMU_WORK)/reports OBJECTS_DIR=$(MMU_WORK)/objects NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(MMU_DONT_USE)' MMU_PORT_STUBS='$(MMU_PORT_STUBS)' $(MMU_VIEW_VARS)
 
-.PHONY: top-finish top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-picture top-clean
+.PHONY: top-finish top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-picture top-cells-picture top-routing-picture top-clean
 
 # without the partitions' views, synthesis stops at the netlist, which the early checks take
 top-synth: $(MMU_PORT_STUBS)
@@ -93,6 +93,18 @@ top-early: $(if $(wildcard $(MMU_RESULTS)/3_place.odb),,top-synth)
 # picture of the placed top
 top-picture:
 	MMU_PICTURE_ODB=$(MMU_RESULTS)/3_place.odb MMU_PICTURE_PNG=runs/mmu_3_place.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui flow/mmu/picture.tcl
+
+# pictures of a saved stage under runs/ (generated; the generators are these two targets):
+# the top's own cells coloured by unit over the partitions' outlines, and the routed layout
+PICTURE_STAGE ?= 6_final
+PICTURE_NAME ?= $(PICTURE_STAGE)
+top-cells-picture:
+	MMU_PICTURE_ODB=$(MMU_RESULTS)/$(PICTURE_STAGE).odb MMU_CELLS_CSV=$(MMU_WORK)/cells_$(PICTURE_STAGE).csv \
+	  openroad -no_init -exit flow/mmu/cells_dump.tcl
+	python3 scripts/cells_picture.py $(MMU_WORK)/cells_$(PICTURE_STAGE).csv runs/mmu_$(PICTURE_NAME)_cells.png
+top-routing-picture:
+	MMU_PICTURE_ODB=$(MMU_RESULTS)/$(PICTURE_STAGE).odb MMU_PICTURE_PNG=runs/mmu_$(PICTURE_NAME)_routing.png MMU_PICTURE_ROUTING=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui flow/mmu/picture.tcl
 
 top-clean:
