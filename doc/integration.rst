@@ -11,18 +11,22 @@ signals between the levels in :doc:`Partition boundaries <partitions>`.
 The figures below come from the run named beside each one. Most were taken
 on bank_r12 (after its two ECO rounds), walker_r8 (after its ECO) and the top
 mmu_r16. Release 1.0 holds the databases that the same scripts build from an
-empty build folder: bank_r13, walker_r9 and mmu_r18. Their outlines, pins,
-macros and grids are those given here, and their sign-off figures are in
-their run records. Where a figure below differs on them, the record of the
-rebuilt run gives the new one.
+empty build folder: bank_r13, walker_r9 and mmu_r18; main builds the top of
+mmu_r20, which runs again from mmu_r18's placement with a clock tree for
+each of the top's regions. Their outlines, pins, macros and grids are those
+given here, and their sign-off figures are in their run records. Where a
+figure below differs on them, the record of the rebuilt run gives the new
+one.
 
-The block is not signed off. The bank's and the walker's full sign-off runs
-on bank_r13 and walker_r9 say SIGNOFF PASS. The top's run on mmu_r18 ends
-open: setup misses by 57.3 ps at SS on 34 endpoints and hold by 23.2 ps at
-FF on 10, 419 pins are over the slew limit at SS, and 2 register clock pins
-are over the clock slew limit (see `Clocks`_). An ECO of the top repairs
-these in its estimate, but its routing has not yet ended clean (mmu_r17,
-mmu_r19).
+The block is not signed off. The bank's full sign-off run on bank_r13 says
+SIGNOFF PASS; the walker's on walker_r9 said SIGNOFF PASS in one full run and
+failed its rtl check alone in two others on the same database (record of
+walker_r9). The top's run on mmu_r20 ends open: setup passes (+5.3 ps at SS),
+hold misses by 22.9 ps at FF on 69 paths from ``axi_clk`` to ``clk``
+registers, 404 pins are over the slew limit at SS, 2 register clock pins are
+over the clock slew limit, and flat skew is 140.7 ps (see `Clocks`_ and the
+record of mmu_r20). An ECO of the top repairs hold and slew in its estimate,
+but its routing has not yet ended clean (mmu_r17, mmu_r19, mmu_r21).
 
 Outlines
 --------
@@ -451,7 +455,11 @@ tree, so it comes from the tree builder and not from routing. At the top's
 sign-off the port register ``u_inv/wi_epn[1]`` is clocked 56.3 ps before
 the mean arrival of ``clk``, against at most 55.6 ps, and six of the top's
 register clock pins see up to 86.2 ps of slew at TT, against at most 60 ps
-(mmu_r16). These figures will change with mmu_r17.
+(mmu_r16). On mmu_r20, with a tree for each region, the top's registers
+arrive at 477.5 to 584.5 ps at SS in flat timing, the partitions' registers
+and SRAMs at 443.9 to 504.7 ps, and flat skew is 140.7 ps at SS and 106.9 ps
+at FF; the port register skew is 53.8 ps and two register clock pins see
+100.5 ps of slew at TT.
 
 Port budgets
 ------------

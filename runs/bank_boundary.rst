@@ -242,3 +242,50 @@ margins being setup +116.2 ps on ``u_bank1`` at SS and hold +9.5 ps on ``u_bank2
 port miss is again the walker's identifier output into the back end (``wd_id[1]``, -6.6 ps at SS),
 in the top's logic. Flat timing of mmu_r18 as a whole gives setup -57.3 ps at SS and hold -23.2 ps
 at FF, both inside the top's back end, insertion 559.4 ps and skew 152.5 ps at SS (139.5 ps at FF).
+
+On mmu_r20
+----------
+
+The same flat timing on mmu_r20, the top run again from mmu_r18's placement with a clock tree for
+each of its regions (record of mmu_r20), on the same partition databases. Least slack over each
+instance's ports:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - u_bank0
+     - +219.0 ps
+     - +75.2 ps
+     - +558.5 ps
+     - +28.8 ps
+   * - u_bank1
+     - +124.6 ps
+     - +71.2 ps
+     - +492.7 ps
+     - +13.2 ps
+   * - u_bank2
+     - +220.0 ps
+     - +56.5 ps
+     - +559.8 ps
+     - +20.2 ps
+   * - u_bank3
+     - +146.5 ps
+     - +68.4 ps
+     - +502.0 ps
+     - +17.0 ps
+   * - u_walker
+     - +7.2 ps
+     - +39.4 ps
+     - +200.3 ps
+     - +4.3 ps
+
+Every port of every bank placement and of the walker now meets setup and hold at both corners; the
+walker's ``wd_id`` output, which missed by 6.6 ps on mmu_r18, has +7.2 ps at SS. The least margins
+are setup +7.2 ps on ``u_walker`` at SS and hold +4.3 ps on ``u_walker`` at FF. Flat timing of
+mmu_r20 as a whole gives setup +4.8 ps at SS and hold -22.9 ps at FF (the top's ``axi_clk`` to
+``clk`` paths, record of mmu_r20), insertion 584.5 ps and skew 140.7 ps at SS (106.9 ps at FF).

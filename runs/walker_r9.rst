@@ -65,3 +65,24 @@ Utilization                     52.8%             52.8%
 rtl check                       pass              fail (see above)
 Verdict                         OPEN (record)     FAIL (rtl), then PASS
 =============================== ================= =================
+
+Full runs in the next session
+-----------------------------
+
+Since the top's levels check reads the walker's default folder, the full run was repeated there on
+the same database (``signoff run signoff/mmu_walker.toml --out build/signoff/mmu_walker -j 4
+--record``, beside the top's flow). It failed the rtl check again, after 7,899 s, with the same
+kind of report::
+
+  SIGNOFF FAIL mmu_walker (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  fail outputs: 63 of 330 outputs differ from the RTL: l2_req_op[0], l2_req_cmp[63], l2_req_swap[0], l2_req_swap[1], l2_req_swap[2] and 58 more
+  fail registers: 2244 of 3166 registers' next states differ from the RTL: ctx_mark, l2_req_addr[10], l2_req_addr[11], l2_req_addr[12], l2_req_addr[13] and 2239 more
+  note: 84 registers of the RTL have no partner: g_engine[0].u_engine.rst_n, u_cache.init_row[4], u_cache.init_row[3], u_cache.init_row[2], u_cache.init_row[1] and 79 more
+
+Every other check passed with the figures above. The RTL files that the check read are those of
+the earlier runs (their list in the check's read scripts is the same), and the repository's RTL
+was unchanged (``git status`` clean, files dated from the checkout). Over four runs of the same
+check on the same database and RTL it has passed twice (alone, and in a full run at five jobs) and
+failed twice (full runs at four jobs). This is listed as a tool item (``walker_rtl_repeat``); the
+failed run's folder is kept as build/logs/walker_s7fail. A further full run in the default folder
+was started after it.
