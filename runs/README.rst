@@ -417,6 +417,26 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - 83 (router, stopped)
      - 
      - `mmu_r19`_
+   * - mmu_r20
+     - top
+     - GDS, full sign-off (OPEN)
+     - +5.3 (sign-off)
+     - 0
+     - -22.9 (FF)
+     - 0
+     - 0
+     - 5229
+     - `mmu_r20`_
+   * - mmu_r21
+     - top
+     - ECO trial, detailed routing not clean
+     - +5.3 (ECO estimate)
+     - 
+     - +11.4 (ECO estimate)
+     - 
+     - 97 (router, stopped)
+     - 
+     - `mmu_r21`_
 
 .. _mmu_r1: mmu_r1.rst
 .. _mmu_r2: mmu_r2.rst
@@ -458,3 +478,5 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _walker_r9: walker_r9.rst
 .. _mmu_r18: mmu_r18.rst
 .. _mmu_r19: mmu_r19.rst
+.. _mmu_r20: mmu_r20.rst
+.. _mmu_r21: mmu_r21.rst

@@ -63,6 +63,79 @@ proc route_changed {report} {
   }
 }
 
+# placement blockages, width um wide, along the outside of every partition edge
+proc eco_edge_blockages {width} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set w [expr {round($width * $dbu)}]
+  set blockages {}
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock]} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [$box xMin]
+    set y0 [$box yMin]
+    set x1 [$box xMax]
+    set y1 [$box yMax]
+    foreach strip [list [list [expr {$x0 - $w}] $y0 $x0 $y1] [list $x1 $y0 [expr {$x1 + $w}] $y1] \
+                        [list $x0 [expr {$y0 - $w}] $x1 $y0] [list $x0 $y1 $x1 [expr {$y1 + $w}]]] {
+      lappend blockages [odb::dbBlockage_create $block {*}$strip]
+    }
+  }
+  utl::info FLW 956 "[llength $blockages] blockage strips of $width um beside the partitions."
+  return $blockages
+}
+
+# Cells that a repair leaves over a partition, or in its halo, go gap um beyond its nearest edge.
+proc eco_move_off_partitions {gap_um} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set gap [expr {round($gap_um * $dbu)}]
+  set halo [expr {round([expr {[info exists ::env(MACRO_ROWS_HALO_X)] ? $::env(MACRO_ROWS_HALO_X) : 1.08}] * $dbu)}]
+  set core [$block getCoreArea]
+  set boxes {}
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  set moved 0
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] ne "PLACED"} {
+      continue
+    }
+    lassign [$inst getLocation] x y
+    set width [[$inst getMaster] getWidth]
+    set height [[$inst getMaster] getHeight]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      if {$x + $width <= $x0 - $halo || $x >= $x1 + $halo || $y + $height <= $y0 - $halo || $y >= $y1 + $halo} {
+        continue
+      }
+      set options [list \
+        [list [expr {$x - $x0}] [expr {$x0 - $gap - $width}] $y] \
+        [list [expr {$x1 - $x}] [expr {$x1 + $gap}] $y] \
+        [list [expr {$y - $y0}] $x [expr {$y0 - $gap - $height}]] \
+        [list [expr {$y1 - $y}] $x [expr {$y1 + $gap}]]]
+      # only places inside the core
+      set options [lmap option $options {
+        lassign $option - new_x new_y
+        if {$new_x < [$core xMin] || $new_x + $width > [$core xMax] || $new_y < [$core yMin] || $new_y + $height > [$core yMax]} {
+          continue
+        }
+        set option
+      }]
+      lassign [lindex [lsort -integer -index 0 $options] 0] - new_x new_y
+      $inst setLocation $new_x $new_y
+      incr moved
+      break
+    }
+  }
+  utl::info FLW 930 "Moved $moved new or resized cells off the partitions and their halos."
+}
+
 set block [ord::get_db_block]
 utl::info FLW 950 [format "Before: setup %.1f ps, hold %.1f ps, %d slew and capacitance misses." \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [slew_violations]]
@@ -99,8 +172,17 @@ foreach inst [$block getInsts] {
   }
 }
 set_placement_padding -instances [get_cells $moving] -left 1 -right 1
-move_off_partitions
+# mmu_r19's router stalled on 26 violations, all at the east edges of the bank columns (x 177.8 to
+# 178.1 and 350.0 to 352.4 um), where the banks' command and miss pins stand and where the repair
+# cells that fell over a bank had been put, 1.5 um from its edge. New cells now keep 3.5 um from
+# every partition edge: those over a partition go 4 um beyond its nearest edge, and strips of
+# blockage beside each edge hold the legaliser off while it places them.
+set keep_out [eco_edge_blockages 3.5]
+eco_move_off_partitions 4.0
 detailed_placement -max_displacement {100 60}
+foreach blockage $keep_out {
+  odb::dbBlockage_destroy $blockage
+}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
