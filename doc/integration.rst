@@ -20,7 +20,7 @@ one.
 
 The block is not signed off. The bank's full sign-off run on bank_r13 says
 SIGNOFF PASS; the walker's on walker_r9 said SIGNOFF PASS in one full run and
-failed its rtl check alone in two others on the same database (record of
+failed its rtl check alone in three others on the same database (record of
 walker_r9). The top's run on mmu_r20 ends open: setup passes (+5.3 ps at SS),
 hold misses by 22.9 ps at FF on 69 paths from ``axi_clk`` to ``clk``
 registers, 404 pins are over the slew limit at SS, 2 register clock pins are

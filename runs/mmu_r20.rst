@@ -137,13 +137,21 @@ front end       1,391      444.9 to 453.9 ps           504.7 to 517.0 ps
 channels        91         444.3 to 471.8 ps           477.5 to 518.0 ps
 =============== ========== =========================== ===============
 
-The regions whose trunk is longest are the latest (the corner's runs 107, 86, 89 and 43 um in four
-wires from the port), so the placement estimate of the trunk's long wires, not the trees, is what
-is off. The column's nine latest registers (583.7 to 584.5 ps) are ``u_inv`` registers placed east
+The regions whose trunk is longest are the latest: the channels' root follows about 110 um of
+trunk (+35 ps against the estimate), the front end's and the column's about 285 um each in three
+long wires (+62 and +76 ps), and the corner's about 400 um in five (+87 ps). The platform's M5 values that the estimate uses for clock wires
+(19.3 ohm and 0.172 fF a um) are close to sign-off's extraction of the trunk nets (13 to 19 ohm
+and 0.15 to 0.24 fF a um: each net's resistors and capacitance summed in the SS SPEF, over
+lengths taken from its buffers' places), so the difference lies in how the delay of these long
+wires is computed from them, in their routes, or in the trees below the roots; it is not yet found.
+The flow's own estimates do not see it either: on mmu_r20's global-route database, an OpenROAD
+session (work folder build/trial3, a one-off script) read the regions' mean arrivals at SS as
+454 to 456 ps on placement parasitics and 467 to 473 ps on global-route parasitics, against 485 to
+537 ps at sign-off. The roots can therefore only be balanced on sign-off's extracted parasitics,
+which is what the ECO stage reads. The column's nine latest registers (583.7 to 584.5 ps) are ``u_inv`` registers placed east
 of the walker (x 447 to 449 um), which the region rule put on the column's tree, 90 um from their
 leaf. The next run should cut the trunk into shorter wires, give the cells east of the walker a
-region of their own, balance the roots again on global-route parasitics, and move the ``axi_clk``
-root delay onto the corner's trunk so that the two clocks scale alike between corners.
+region of their own, balance the roots again on sign-off's parasitics in the ECO stage, and move the ``axi_clk`` root delay onto the corner's trunk so that the two clocks scale alike between corners.
 
 =============================== ================= =================
 Figure (sign-off)               mmu_r18           mmu_r20

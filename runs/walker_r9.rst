@@ -83,6 +83,17 @@ Every other check passed with the figures above. The RTL files that the check re
 the earlier runs (their list in the check's read scripts is the same), and the repository's RTL
 was unchanged (``git status`` clean, files dated from the checkout). Over four runs of the same
 check on the same database and RTL it has passed twice (alone, and in a full run at five jobs) and
-failed twice (full runs at four jobs). This is listed as a tool item (``walker_rtl_repeat``); the
-failed run's folder is kept as build/logs/walker_s7fail. A further full run in the default folder
-was started after it.
+failed twice (full runs at four jobs). The failed run's folder is kept as build/logs/walker_s7fail.
+A further full run in the default folder at four jobs (8,599 s, beside the top's sign-off run and
+an ECO trial) failed the same way::
+
+  SIGNOFF FAIL mmu_walker (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  fail outputs: 70 of 330 outputs differ from the RTL: l2_req_op[0], l2_req_cmp[63], l2_req_swap[0], l2_req_swap[1], l2_req_swap[2] and 65 more
+  fail registers: 2244 of 3159 registers' next states differ from the RTL: ctx_mark, l2_req_addr[10], l2_req_addr[11], l2_req_addr[12], l2_req_addr[13] and 2239 more
+  note: 91 registers of the RTL have no partner: g_engine[0].u_engine.rst_n, u_cache.init_row[4], u_cache.init_row[3], u_cache.init_row[2], u_cache.init_row[1] and 86 more
+
+So the check has failed in all three full runs at four jobs and passed in the full run at five jobs
+and alone, on one database and one set of RTL files. In both failed runs of this session its folder
+holds a step (``read_slang-optimised``) that the folders of the two passing runs lack; the first
+failed run's folder was overwritten. This is listed as a tool item
+(``walker_rtl_repeat``).

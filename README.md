@@ -15,7 +15,7 @@ checkout with an empty build folder by the steps of `make signoff`, run one
 by one (records bank_r13, walker_r9, mmu_r18), and the top was run again from
 its placement with a clock tree for each of its regions (mmu_r20). The
 bank's full sign-off run says **SIGNOFF PASS**. The walker's said SIGNOFF
-PASS in one full run and failed its rtl check alone in two others on the same
+PASS in one full run and failed its rtl check alone in three others on the same
 database and RTL; that check passes alone, and the difference is listed as
 a tool item (`walker_rtl_repeat`). The top (`mmu_r20`, routed to GDS with no
 router violation) ends SIGNOFF OPEN: setup now passes at every corner
@@ -48,7 +48,7 @@ estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | bank PASS; walker PASS in one full run, FAIL on its rtl check alone in two others on the same database (pending `walker_rtl_repeat`, a tool row); top OPEN, every miss listed as pending | `bank_r13`, `walker_r9`, `mmu_r20` |
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS; walker PASS in one full run, FAIL on its rtl check alone in three others on the same database (pending `walker_rtl_repeat`, a tool row); top OPEN, every miss listed as pending | `bank_r13`, `walker_r9`, `mmu_r20` |
 | Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +4.8 ps, walker +23.9 ps, top +5.3 ps | `bank_r13`, `walker_r9`, `mmu_r20` (sign-off) |
 | Hold at FF | slack at least 0 | bank +6.0 ps, walker +8.8 ps; top -22.9 ps on 69 endpoints (`axi_clk` to `clk`), -11.0 ps at TT | `bank_r13`, `walker_r9`, `mmu_r20` (sign-off) |
 | Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | skew 53.8 ps; 100.5 ps on 2 pins (top's channel region) | `mmu_r20` (sign-off) |
