@@ -74,8 +74,7 @@ bench and mutants through `signoff`, the bank's parity and multiple-hit
 proof, takes the bank through global placement with its constraint, macro,
 supply and plan checks, and runs the early sign-off of every level. The long
 steps run side by side. It prints `N passed, N failed`; on a clean clone of
-commit 4eec42d with an empty HOME it gave 8 passed, 0 failed in 28.2 minutes
-on a machine busy with the flows of both partitions.
+commit 4ef8c55 with an empty HOME it gave 8 passed, 0 failed in 24.5 minutes.
 
 | Command | What it does |
 |---|---|
