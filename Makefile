@@ -90,7 +90,8 @@ $(foreach b,$(BLOCKS),$(eval $(b)-signoff: ; signoff run signoff/mmu_$(b).toml -
 # Every level from a clean checkout to GDS in the order of the runs on record (bank_r12, walker_r8,
 # then the top), sign-off of each level with its own out folder, and the project's own checks. Each
 # partition gets two rounds of its ECO and the top one, each against a fresh extraction; a round
-# with nothing to repair leaves the database as it is. It takes hours and runs outside CI. The flow
+# with nothing to repair leaves the database as it is; the top's ECO placement is routed by the flow's
+# own global and detailed route (top-eco-reroute). It takes hours and runs outside CI. The flow
 # stops at a failing step; the sign-off runs and checks all run, and the target fails at the end if
 # any failed.
 block_eco_round = signoff run signoff/mmu_$(1).toml --only parasitics --out $(BUILD)/signoff/mmu_$(1) -D work=$(call block_dir,$(1)) && \
@@ -107,7 +108,7 @@ signoff:
 	+$(MAKE) walker-views
 	+$(MAKE) top-final
 	+signoff run signoff/mmu.toml --only parasitics --out $(BUILD)/signoff/mmu -D work=$(BUILD)/flow/mmu && \
-	  $(MAKE) top-eco
+	  $(MAKE) top-eco-reroute && $(MAKE) top-eco-take
 	status=0; \
 	signoff run signoff/mmu_bank.toml --out $(BUILD)/signoff/mmu_bank -D work=$(call block_dir,bank) || status=1; \
 	signoff run signoff/mmu_walker.toml --out $(BUILD)/signoff/mmu_walker -D work=$(call block_dir,walker) || status=1; \

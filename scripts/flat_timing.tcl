@@ -215,6 +215,21 @@ foreach key [lsort [dict keys $spread]] {
   set times [dict get $spread $key]
   puts [format "arrival %s: %d pins, %.1f to %.1f ps" $key [llength $times] [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]]
 }
+# Each partition's clock pin, read as the earliest arrival at the loads of its clock net inside
+# it. A figure only: the specification's 170 ps at SS is not judged by this script.
+foreach inst $partition_names {
+  set times {}
+  foreach pin [get_pins -quiet -of_objects [get_nets -quiet $inst/clk]] {
+    if {[get_property $pin direction] eq "input" && [get_property $pin is_hierarchical] == 0} {
+      lappend times [get_property $pin arrival_max_rise]
+    }
+  }
+  if {[llength $times]} {
+    puts [format "clock pin %s/clk: %.1f ps at its first load" $inst [tcl::mathfunc::min {*}$times]]
+  } else {
+    puts "clock pin $inst/clk: no load found inside, not measured"
+  }
+}
 puts [format "insertion %.1f ps at %s, earliest %.1f ps at %s, skew %.1f ps" $latest $latest_pin $earliest $earliest_pin [expr {$latest - $earliest}]]
 if {$latest > $insertion_limit} {
   fail [format "insertion %.1f ps is over %.0f ps at %s" $latest $insertion_limit $latest_pin]

@@ -6,6 +6,7 @@ source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_1_fill.odb 6_1_fill.sdc
 source flow/mmu/partitions.tcl
 source flow/mmu/eco_clock.tcl
+source /opt/signoff/sdc.tcl
 set_propagated_clock [all_clocks]
 read_spef -corner slow $::env(ECO_SPEF_SLOW)
 read_spef -corner fast $::env(ECO_SPEF_FAST)
@@ -40,9 +41,8 @@ proc violation_nets {report} {
   return [lsort -unique $names]
 }
 
-proc route_changed {report} {
+proc route_changed_again {report} {
   set block [ord::get_db_block]
-  detailed_route -output_drc $report -verbose 1 -droute_end_iter 30
   for {set round 1} {$round <= 2} {incr round} {
     set nets {}
     foreach name [violation_nets $report] {
@@ -147,18 +147,48 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 global_route -start_incremental
+# Unchanged cells are held while new ones are placed. Only the cells locked here are let go again:
+# mmu_r23 let go of every locked cell, tap cells and partitions too, and the flow's legaliser after
+# global routing then moved the tap of the first row (PHY_EDGE_ROW_0_1_Left_1906) off its row, so
+# 18 cells stood on a well with no tap. Tap and end cells and the partitions stay locked.
+set locked_here {}
 foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "PLACED"} {
+  set type [[$inst getMaster] getType]
+  if {[[$inst getMaster] isBlock] || [string match *WELLTAP $type] || [string match ENDCAP* $type]} {
     $inst setPlacementStatus LOCKED
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked_here [$inst getName]
   }
 }
 
-# clock sinks first, so that hold repair sees their new arrivals
-set clock_nets [eco_clock_slow_sinks 58 50 15 30 BUFx6f_ASAP7_75t_L]
+# clock sinks first, so that hold repair sees their new arrivals. On mmu_r20's sign-off parasitics
+# the partitions' first SRAM clock pins come 35.5 ps (SS) and 19 ps (FF) after the top's clock
+# source latency is taken off, so no top register may come later than about 508 ps at SS in these
+# terms for the flat skew limit of 100 ps, and on mmu_r23 (whose banks' SRAMs came 14.6 ps
+# earlier) about 494 ps. A region whose latest register is later than 498 ps loses delay buffers
+# in front of its root (the control corner on mmu_r20, at 515.1 ps); registers later than 530 ps
+# are left out of that judgement (mmu_r23, without that bound, took 50.8 ps off the back end
+# column for the nine u_inv registers east of the walker). With the arrivals after the trim,
+# registers still later than 500 ps get a leaf of their own, aimed at the port registers' mean of
+# 476 ps on mmu_r23: the u_inv registers, whose wire runs round the walker, and the bank reset
+# registers far from their leaf in the channel. The allowance of 0.6 ps a um of wire and 30 ps for
+# the new buffer comes from mmu_r23's leaf for the u_inv registers: 99.6 ps from its feed's output
+# over 97 um, against 54 ps estimated at 0.35 ps a um and 20 ps.
+set clock_nets {}
+set arrivals [eco_clock_arrivals]
+foreach region {front channel column corner} {
+  lappend clock_nets {*}[eco_clock_trim_root $region 498 530 $arrivals]
+}
+set arrivals [eco_clock_arrivals]
+# Registers whose clock slew is over 58 ps at SS get such a leaf too: on mmu_r23 the bank reset
+# registers, each given a buffer of its own on its long leaf net, came out at 535.7 ps.
+lappend clock_nets {*}[eco_clock_late_sinks 500 476 130 0.6 30 BUFx6f_ASAP7_75t_L $arrivals [eco_clock_slow_names 58]]
+lappend clock_nets {*}[eco_clock_slow_sinks 58 50 15 30 BUFx6f_ASAP7_75t_L]
 lappend clock_nets {*}[eco_clock_early_leaves clk 25 BUFx24_ASAP7_75t_L]
 
 repair_design -slew_margin 10 -cap_margin 10 -verbose
-repair_timing -setup_margin 5 -hold_margin 10 -repair_tns 100 -verbose
+repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
 utl::info FLW 954 [format "After repair (new nets unextracted): setup %.1f ps, hold %.1f ps, %d misses." \
   [sta::time_sta_ui [sta::worst_slack_cmd max]] [sta::time_sta_ui [sta::worst_slack_cmd min]] [slew_violations]]
 
@@ -183,76 +213,62 @@ detailed_placement -max_displacement {100 60}
 foreach blockage $keep_out {
   odb::dbBlockage_destroy $blockage
 }
-foreach inst [$block getInsts] {
-  if {[$inst getPlacementStatus] eq "LOCKED"} {
+foreach name $locked_here {
+  set inst [$block findInst $name]
+  if {$inst ne "NULL" && [$inst getPlacementStatus] eq "LOCKED"} {
     $inst setPlacementStatus PLACED
   }
 }
 check_placement -verbose
 
-# nets of every new, resized or moved cell lose their wires and are routed again
 set changed 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[info exists before($name)] && $before($name) eq [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-    continue
+  if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
+    incr changed
   }
-  incr changed
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+}
+utl::info FLW 951 "$changed cells new, resized or moved; [llength [lsort -unique $clock_nets]] clock nets changed."
+
+# With ECO_REROUTE = 1 the changed placement goes back to the flow as its tree step's database,
+# without wires, and the flow's own global route (with its layer adjustments and repair) and
+# detailed route follow (make top-eco-reroute).
+eco_clock_remove_dangling
+if {[info exists ::env(ECO_REROUTE)] && $::env(ECO_REROUTE)} {
+  foreach net [$block getNets] {
+    if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-}
-utl::info FLW 951 "$changed cells new, resized or moved."
-foreach name [lsort -unique $clock_nets] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
+  global_connect
+  write_db $::env(RESULTS_DIR)/4_cts.odb
+  write_sdc -no_timestamp $::env(RESULTS_DIR)/4_cts.sdc
+  utl::info FLW 959 "ECO placement written as 4_cts.odb for the flow's routing steps."
+  exit
 }
 
-# Access points are found again for every cell. With those of the first routing kept, the SI pin of
-# an unchanged scan flop beside new cells had none left (DRT-1231).
+# Routing only the changed nets (mmu_r15, mmu_r17, mmu_r19, mmu_r21) started from about 26,650
+# violations once every cell's access points were found again, and stalled at 16 to 97 in its late
+# passes, while the flow's own detailed route of mmu_r20 went from 18,819 to 0 in seven passes. So
+# every signal and clock wire is taken up, the guides of the incremental global route are kept, and
+# the router runs as in the flow's route step.
 pin_access
 global_route -end_incremental
 global_connect
-# A pin of an untouched cell next to a new one can lose its access point (DRT-1231). The wires of
-# every cell within two rows of a changed one are then taken up too, and routing starts again.
-if {[catch {route_changed $::env(REPORTS_DIR)/eco_route_drc.rpt} message]} {
-  utl::warn FLW 952 "Detailed routing stopped ($message); routing the changed cells' neighbours again."
-  set reach [expr {2 * 270}]
-  set boxes {}
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists before($name)] || $before($name) ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} {
-      lappend boxes [$inst getBBox]
-    }
+set destroyed 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+    incr destroyed
   }
-  set neighbours 0
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      continue
-    }
-    set box [$inst getBBox]
-    foreach changed_box $boxes {
-      if {[$box xMax] + $reach < [$changed_box xMin] || [$box xMin] - $reach > [$changed_box xMax] ||
-          [$box yMax] + $reach < [$changed_box yMin] || [$box yMin] - $reach > [$changed_box yMax]} {
-        continue
-      }
-      incr neighbours
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-      break
-    }
-  }
-  utl::info FLW 953 "$neighbours cells near the changed ones lose their wires."
-  route_changed $::env(REPORTS_DIR)/eco_route_drc.rpt
+}
+utl::info FLW 957 "$destroyed nets lose their wires; the router starts from the guides."
+set route_report $::env(REPORTS_DIR)/eco_route_drc.rpt
+detailed_route -output_drc $route_report -droute_end_iter 64 -verbose 1 -drc_report_iter_step 5
+# nets that still break a rule lose their wires and are routed again, twice at most
+route_changed_again $route_report
+if {![design_is_routed]} {
+  utl::error FLW 958 "The ECO's detailed route left unrouted nets."
 }
 
 filler_placement $::env(FILL_CELLS)

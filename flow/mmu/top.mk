@@ -32,7 +32,7 @@ MMU_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(MMU_WORK)/logs REPORTS_DIR=$(MMU_WORK)/reports OBJECTS_DIR=$(MMU_WORK)/objects NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(MMU_DONT_USE)' MMU_PORT_STUBS='$(MMU_PORT_STUBS)' $(MMU_VIEW_VARS)
 
-.PHONY: top-finish top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-picture top-cells-picture top-routing-picture top-clean
+.PHONY: top-eco top-eco-reroute top-eco-reroute-steps top-eco-take top-finish top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-picture top-cells-picture top-routing-picture top-clean
 
 # without the partitions' views, synthesis stops at the netlist, which the early checks take
 top-synth: $(MMU_PORT_STUBS)
@@ -106,6 +106,34 @@ top-cells-picture:
 top-routing-picture:
 	MMU_PICTURE_ODB=$(MMU_RESULTS)/$(PICTURE_STAGE).odb MMU_PICTURE_PNG=runs/mmu_$(PICTURE_NAME)_routing.png MMU_PICTURE_ROUTING=1 \
 	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit -gui flow/mmu/picture.tcl
+
+# The same ECO, its placement then routed by the flow's own global and detailed route steps and
+# finished, in a work folder of its own that starts as a copy of the routed top's (make
+# top-eco-reroute after a sign-off run of the routed top; sign it off with -D work=$(MMU_ECO_WORK))
+MMU_ECO_WORK ?= $(BUILD)/flow/mmu_eco
+MMU_ECO_SPEF ?= $(CURDIR)/$(BUILD)/signoff/mmu/parasitics
+top-eco-reroute:
+	rm -rf $(MMU_ECO_WORK)
+	mkdir -p $(MMU_ECO_WORK)
+	cp -a $(MMU_RESULTS) $(MMU_WORK)/objects $(MMU_ECO_WORK)/
+	rm -f $(MMU_ECO_WORK)/results/5_* $(MMU_ECO_WORK)/results/6_*
+	cp $(MMU_RESULTS)/6_1_fill.odb $(MMU_RESULTS)/6_1_fill.sdc $(MMU_ECO_WORK)/results/
+	$(MAKE) --no-print-directory top-eco-reroute-steps MMU_WORK=$(MMU_ECO_WORK)
+
+top-eco-reroute-steps:
+	$(MMU_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mmu/eco.tcl RUN_LOG_NAME_STEM=eco ECO_REROUTE=1 \
+	  ECO_SPEF_SLOW=$(MMU_ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(MMU_ECO_SPEF)/FF.spef
+	rm -f $(MMU_RESULTS)/6_1_fill.odb $(MMU_RESULTS)/6_1_fill.sdc
+	$(MMU_ORFS) do-5_1_grt do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(MMU_ORFS) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+	$(MMU_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mmu/rename_nets.tcl RUN_LOG_NAME_STEM=rename_nets
+
+# the ECO's work folder becomes the top's (the one before is kept beside it, as MMU_WORK.before)
+top-eco-take:
+	test -f $(MMU_ECO_WORK)/results/6_final.odb
+	rm -rf $(MMU_WORK).before
+	mv $(MMU_WORK) $(MMU_WORK).before
+	mv $(MMU_ECO_WORK) $(MMU_WORK)
 
 top-clean:
 	rm -rf $(MMU_WORK)/results $(MMU_WORK)/logs $(MMU_WORK)/reports $(MMU_WORK)/objects
