@@ -13,20 +13,22 @@ on bank_r12 (after its two ECO rounds), walker_r8 (after its ECO) and the top
 mmu_r16. Release 1.0 holds the databases that the same scripts build from an
 empty build folder: bank_r13, walker_r9 and mmu_r18; main builds the top of
 mmu_r20, which runs again from mmu_r18's placement with a clock tree for
-each of the top's regions. Their outlines, pins, macros and grids are those
-given here, and their sign-off figures are in their run records. Where a
-figure below differs on them, the record of the rebuilt run gives the new
-one.
+each of the top's regions, and then one ECO round on sign-off's parasitics
+whose placement the flow's own routing steps route (mmu_r23). Their
+outlines, pins, macros and grids are those given here, and their sign-off
+figures are in their run records. Where a figure below differs on them, the
+record of the rebuilt run gives the new one.
 
 The block is not signed off. The bank's full sign-off run on bank_r13 says
-SIGNOFF PASS; the walker's on walker_r9 said SIGNOFF PASS in one full run and
-failed its rtl check alone in three others on the same database (record of
-walker_r9). The top's run on mmu_r20 ends open: setup passes (+5.3 ps at SS),
-hold misses by 22.9 ps at FF on 69 paths from ``axi_clk`` to ``clk``
-registers, 404 pins are over the slew limit at SS, 2 register clock pins are
-over the clock slew limit, and flat skew is 140.7 ps (see `Clocks`_ and the
-record of mmu_r20). An ECO of the top repairs hold and slew in its estimate,
-but its routing has not yet ended clean (mmu_r17, mmu_r19, mmu_r21).
+SIGNOFF PASS, and so does its release run; the walker's on walker_r9 said
+SIGNOFF PASS in one full run and failed its rtl check alone in four others on
+the same database (record of walker_r9). The top's run on mmu_r23 ends FAIL:
+setup and hold pass at every corner (+18.6 ps at SS, +1.1 ps at FF), but one
+tap cell moved by its ECO round leaves 18 cells without a tap, 45 pins are
+over the slew limit at SS, the nine u_inv registers east of the walker miss
+the port register skew limit (59.9 ps), one register clock pin is over the
+clock slew limit, and flat skew is 142.5 ps (see `Clocks`_ and the records
+of mmu_r23 and mmu_r25).
 
 Outlines
 --------
@@ -459,7 +461,10 @@ register clock pins see up to 86.2 ps of slew at TT, against at most 60 ps
 arrive at 477.5 to 584.5 ps at SS in flat timing, the partitions' registers
 and SRAMs at 443.9 to 504.7 ps, and flat skew is 140.7 ps at SS and 106.9 ps
 at FF; the port register skew is 53.8 ps and two register clock pins see
-100.5 ps of slew at TT.
+100.5 ps of slew at TT. After its ECO round (mmu_r23) the top's registers
+arrive at 461.6 to 571.8 ps at SS, the partitions' registers and SRAMs at
+429.3 to 496.4 ps, flat skew is 142.5 ps at SS and 111.8 ps at FF, and the
+partitions' clock pins arrive at 171.8 to 188.3 ps at SS (make checks-flat).
 
 Port budgets
 ------------

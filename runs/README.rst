@@ -437,6 +437,46 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - 97 (router, stopped)
      - 
      - `mmu_r21`_
+   * - mmu_r22
+     - top
+     - ECO, routed in its own session (stopped after two passes)
+     - +13.2 (ECO estimate)
+     - 
+     - +10.0 (ECO estimate)
+     - 
+     - 7,041 (router, stopped)
+     - 
+     - `mmu_r22`_
+   * - mmu_r23
+     - top
+     - ECO, routed by the flow's steps; sign-off
+     - +18.6 (sign-off)
+     - 0
+     - +1.1 (sign-off, FF)
+     - 0
+     - 0
+     - 
+     - `mmu_r23`_
+   * - mmu_r24
+     - top
+     - ECO on mmu_r23 (stopped in detailed routing)
+     - +15.9 (ECO estimate)
+     - 
+     - +10.6 (ECO estimate)
+     - 
+     - not finished
+     - 
+     - `mmu_r25`_
+   * - mmu_r25
+     - top
+     - ECO, routed by the flow's steps; sign-off of the timing groups
+     - -18.7 (sign-off)
+     - -30.4
+     - +7.7 (sign-off)
+     - 0
+     - 0
+     - 5343
+     - `mmu_r25`_
 
 .. _mmu_r1: mmu_r1.rst
 .. _mmu_r2: mmu_r2.rst
@@ -480,3 +520,6 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _mmu_r19: mmu_r19.rst
 .. _mmu_r20: mmu_r20.rst
 .. _mmu_r21: mmu_r21.rst
+.. _mmu_r22: mmu_r22.rst
+.. _mmu_r23: mmu_r23.rst
+.. _mmu_r25: mmu_r25.rst

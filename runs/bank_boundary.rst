@@ -289,3 +289,51 @@ walker's ``wd_id`` output, which missed by 6.6 ps on mmu_r18, has +7.2 ps at SS.
 are setup +7.2 ps on ``u_walker`` at SS and hold +4.3 ps on ``u_walker`` at FF. Flat timing of
 mmu_r20 as a whole gives setup +4.8 ps at SS and hold -22.9 ps at FF (the top's ``axi_clk`` to
 ``clk`` paths, record of mmu_r20), insertion 584.5 ps and skew 140.7 ps at SS (106.9 ps at FF).
+
+On mmu_r23
+----------
+
+The same flat timing (``make checks-flat CORNER=SS`` and ``CORNER=FF``) on mmu_r23, the ECO round of
+mmu_r20 routed by the flow's own steps (record of mmu_r23), on the same partition databases. Least
+slack over each instance's ports (runs/flat/*_r23.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - u_bank0
+     - +271.2 ps
+     - +56.2 ps
+     - +582.7 ps
+     - +12.9 ps
+   * - u_bank1
+     - +142.3 ps
+     - +117.3 ps
+     - +501.1 ps
+     - +38.1 ps
+   * - u_bank2
+     - +271.3 ps
+     - +37.5 ps
+     - +585.2 ps
+     - +4.2 ps
+   * - u_bank3
+     - +148.7 ps
+     - +119.4 ps
+     - +491.1 ps
+     - +46.0 ps
+   * - u_walker
+     - +26.3 ps
+     - +59.1 ps
+     - +204.0 ps
+     - +14.5 ps
+
+Every port of every bank placement and of the walker meets setup and hold at both corners, from the
+one bank constraint set. The least margins are setup +26.3 ps on ``u_walker`` at SS and hold
++4.2 ps on ``u_bank2`` at FF, whose clock pin now arrives 16.4 ps before those of u_bank1 and
+u_bank3. Flat timing of mmu_r23 as a whole gives setup +4.8 ps at SS and hold +4.2 ps at FF, both
+met; insertion 571.8 ps; skew 142.5 ps at SS and 111.8 ps at FF, over the 100 ps target
+(``insertion_skew``).

@@ -42,3 +42,16 @@ DRC, LVS                        0, pass           0, pass
 Utilization                     53.1%             53.1%
 Verdict                         OPEN (record)     PASS
 =============================== ================= =================
+
+Release run
+-----------
+
+In a later session the bank's database of bank_r13 (unchanged) went through the release bars:
+``signoff run signoff/mmu_bank.toml --release --out build/release/mmu_bank -j 3`` (signoff 1.6d,
+9,863 s, beside the top's flow and the walker's sign-off run) ended::
+
+  PASS  record       16 of 16 items passed, 0 s
+  SIGNOFF PASS mmu_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+So the bank passes the release bars: every check passed and the figures matched the record in
+runs/signoff.csv (setup +4.8 ps at SS, hold +6.0 ps at FF, 27.0 mW, IR 0.36%, DRC 0).

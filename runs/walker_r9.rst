@@ -97,3 +97,17 @@ and alone, on one database and one set of RTL files. In both failed runs of this
 holds a step (``read_slang-optimised``) that the folders of the two passing runs lack; the first
 failed run's folder was overwritten. This is listed as a tool item
 (``walker_rtl_repeat``).
+
+A fourth full run in the default folder at four jobs, with signoff 1.6d (``signoff run
+signoff/mmu_walker.toml --out build/signoff/mmu_walker -j 4 --record``, 9,289 s for its longest
+check, beside the top's ECO rounds and the bank's release run), failed the same way, the check's
+folder again holding the ``read_slang-optimised`` step::
+
+  FAIL  rtl          3 of 6 items passed, 9194 s
+          fail outputs: 70 of 330 outputs differ from the RTL: l2_req_op[0], l2_req_cmp[63], l2_req_swap[0], l2_req_swap[1], l2_req_swap[2] and 65 more
+          fail registers: 2244 of 3159 registers' next states differ from the RTL: ctx_mark, l2_req_addr[10], l2_req_addr[11], l2_req_addr[12], l2_req_addr[13] and 2239 more
+          fail macros: 12 of 530 macro inputs differ from the RTL: u_cache.u_upper_sram.u_macro/addr_in[0], u_cache.u_upper_sram.u_macro/addr_in[1], u_cache.u_upper_sram.u_macro/addr_in[2], u_cache.u_upper_sram.u_macro/addr_in[3], u_cache.u_upper_sram.u_macro/addr_in[4] and 7 more
+  SIGNOFF FAIL mmu_walker (not signed off): 27 passed; failed: rtl; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Every other check passed with the figures of the table above, which the run wrote to
+runs/signoff.csv unchanged. The tool row ``walker_rtl_repeat`` stays open.

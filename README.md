@@ -8,25 +8,28 @@ macros each), walks misses in a hardened walker partition (`mmu_walker`,
 assembles them in a top level (`mmu`) that arbitrates the two lookup ports,
 steers requests to the banks, queues misses and sequences invalidations.
 
-<img src="runs/mmu_r20_routing.png" width="640" alt="routed top level mmu_r20: the top's own routing in the west strip, the channels, the back end and the control corner above the walker">
+<img src="runs/mmu_r23_routing.png" width="640" alt="routed top level mmu_r23: the top's own routing in the west strip, the channels, the back end and the control corner above the walker">
 
 The design is **not signed off**. Every level was rebuilt from a clean
 checkout with an empty build folder by the steps of `make signoff`, run one
-by one (records bank_r13, walker_r9, mmu_r18), and the top was run again from
-its placement with a clock tree for each of its regions (mmu_r20). The
-bank's full sign-off run says **SIGNOFF PASS**. The walker's said SIGNOFF
-PASS in one full run and failed its rtl check alone in three others on the same
-database and RTL; that check passes alone, and the difference is listed as
-a tool item (`walker_rtl_repeat`). The top (`mmu_r20`, routed to GDS with no
-router violation) ends SIGNOFF OPEN: setup now passes at every corner
-(+5.3 ps at SS), but hold misses by 22.9 ps at FF on 69 paths from
-`axi_clk` to `clk` registers, 404 pins exceed the slew limit on nets that
-must run round a bank, 2 register clock pins exceed the clock slew limit,
-and flat skew is 140.7 ps against 100 ps, since the regions' trees arrive
-later than the tree step's estimate and by different amounts. An ECO of the
-top on sign-off's parasitics repairs hold and slew in its estimate, but its
-routing has not yet ended clean (records of mmu_r17, mmu_r19 and mmu_r21).
-The open items and their figures are listed in `signoff/pending` and under
+by one (records bank_r13, walker_r9, mmu_r18), the top was run again from
+its placement with a clock tree for each of its regions (mmu_r20), and then
+through one ECO round on sign-off's parasitics, whose placement the flow's
+own global and detailed route now route (mmu_r23). The bank's full sign-off
+run says **SIGNOFF PASS**, and so does its `--release` run. The walker's
+said SIGNOFF PASS in one full run and failed its rtl check alone in four
+others on the same database and RTL; that check passes alone, and the
+difference is listed as a tool item (`walker_rtl_repeat`). The top
+(`mmu_r23`, routed to GDS with no router violation) ends **SIGNOFF FAIL**:
+setup and hold now pass at every corner (+18.6 ps at SS, +1.1 ps at FF), but
+its placement check fails on one tap cell that the ECO round let the
+legaliser move (18 cells without a tap), 45 pins exceed the slew limit, the
+nine u_inv registers east of the walker miss the port register skew limit,
+one register clock pin exceeds the clock slew limit, and flat skew is
+142.5 ps against 100 ps. The next round from mmu_r20 with the tap cells held
+(mmu_r25) passes the placement check and every clock check but misses setup
+by 18.7 ps on two endpoints; a further round (mmu_r26) is in its record. The
+open items and their figures are listed in `signoff/pending` and under
 [Status](#status).
 
 The RTL is frozen at commit af04adb. A later RTL change needs a reason from a
@@ -39,32 +42,34 @@ at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM views and the
 specification's uncertainty. Sign-off figures are from the full `signoff run`
 of each level with `--record` on the rebuilt databases: bank_r13
 (`build/signoff/mmu_bank`), walker_r9 (`build/signoff/mmu_walker_full2`) and
-mmu_r20 (`build/signoff/mmu`), the top run again from mmu_r18's placement
-with a clock tree for each region. These runs are the steps of `make signoff`
-run by hand, side by side; the top's ECO round that `make signoff` also runs
-was left out, so this table does not come from one whole `make signoff` run.
+mmu_r23 (`build/signoff/mmu`), the ECO round of mmu_r20, the top run again
+from mmu_r18's placement with a clock tree for each region. These runs are
+the steps of `make signoff` run by hand, side by side, so this table does not
+come from one whole `make signoff` run.
 Every figure that rests on the kit's typical-only SRAM models is an
 estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | bank PASS; walker PASS in one full run, FAIL on its rtl check alone in three others on the same database (pending `walker_rtl_repeat`, a tool row); top OPEN, every miss listed as pending | `bank_r13`, `walker_r9`, `mmu_r20` |
-| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +4.8 ps, walker +23.9 ps, top +5.3 ps | `bank_r13`, `walker_r9`, `mmu_r20` (sign-off) |
-| Hold at FF | slack at least 0 | bank +6.0 ps, walker +8.8 ps; top -22.9 ps on 69 endpoints (`axi_clk` to `clk`), -11.0 ps at TT | `bank_r13`, `walker_r9`, `mmu_r20` (sign-off) |
-| Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | skew 53.8 ps; 100.5 ps on 2 pins (top's channel region) | `mmu_r20` (sign-off) |
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (and `--release` PASS); walker PASS in one full run, FAIL on its rtl check alone in four others on the same database (pending `walker_rtl_repeat`, a tool row); top FAIL on its placement check (one tap cell moved by the ECO round), open items pending | `bank_r13`, `walker_r9`, `mmu_r23` |
+| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +4.8 ps, walker +23.9 ps, top +18.6 ps | `bank_r13`, `walker_r9`, `mmu_r23` (sign-off) |
+| Hold at FF | slack at least 0 | bank +6.0 ps, walker +8.8 ps, top +1.1 ps (+12.5 ps at TT) | `bank_r13`, `walker_r9`, `mmu_r23` (sign-off) |
+| Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | skew 59.9 ps (nine u_inv registers); 76.0 ps on 1 pin; mmu_r25 passes both | `mmu_r23` (sign-off), `mmu_r25` (timing groups) |
 | Partition tree from its clock pin | 280 ps plus or minus 20 | bank mean 281.7 ps, skew 21.5 ps; walker 280.6 ps, 20.7 ps | `bank_r13`, `walker_r9` (sign-off) |
-| Flat insertion, skew | 595 ps, 100 ps | 584.5 ps; skew 140.7 ps at SS, 106.9 ps at FF; partitions' registers and SRAMs at 443.9 to 504.7 ps, the top's own at 477.5 to 584.5 ps | `mmu_r20`, `make checks-flat` |
-| Bank boundary (rebudget) | every port meets setup and hold in every placement | every bank port in all four placements at SS and FF (least +124.6 ps setup at SS, +13.2 ps hold at FF); walker ports meet both (+7.2 ps setup at SS, +4.3 ps hold at FF) | `mmu_r20`, `make checks-flat` |
+| Partition clock pins at SS | at most 170 ps | 171.8 to 188.3 ps | `mmu_r23`, `make checks-flat` |
+| Flat insertion, skew | 595 ps, 100 ps | 571.8 ps; skew 142.5 ps at SS, 111.8 ps at FF; partitions' registers and SRAMs at 429.3 to 496.4 ps, the top's own at 461.6 to 571.8 ps | `mmu_r23`, `make checks-flat` |
+| Flat setup and hold | slack at least 0 | setup +4.8 ps at SS, hold +4.2 ps at FF | `mmu_r23`, `make checks-flat` |
+| Bank boundary (rebudget) | every port meets setup and hold in every placement | every bank port in all four placements at SS and FF (least +142.3 ps setup at SS, +4.2 ps hold at FF); walker ports meet both (+26.3 ps setup at SS, +14.5 ps hold at FF) | `mmu_r23`, `make checks-flat` |
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
-| Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | `mmu_r20`, `bank_r13`, `walker_r9` (sign-off) |
-| Mutants caught | at least 85% of the draw (control 70%) | top 28 of 30, bank 30 of 30, walker 26 of 30 (control 100% at each) | `mmu_r20`, `bank_r13`, `walker_r9` (sign-off) |
-| Static IR drop | 2% a rail at the top, 1.0% in a partition | bank 0.36%, walker 0.37%; top 1.58% VDD, 1.35% VSS with both partitions' power counted | `bank_r13`, `walker_r9`, `mmu_r20` (sign-off) |
-| Power (workload, TT) | none | bank 27.0 mW each, walker 18.7 mW; top 139.1 mW in all, each partition counted at its own run's figure | `bank_r13`, `walker_r9`, `mmu_r20` (sign-off) |
-| DRC, LVS | clean | 0 violations and LVS pass at every level | `bank_r13`, `walker_r9`, `mmu_r20` (sign-off) |
+| Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | `mmu_r23`, `bank_r13`, `walker_r9` (sign-off) |
+| Mutants caught | at least 85% of the draw (control 70%) | top 28 of 30, bank 30 of 30, walker 26 of 30 (control 100% at each) | `mmu_r23`, `bank_r13`, `walker_r9` (sign-off) |
+| Static IR drop | 2% a rail at the top, 1.0% in a partition | bank 0.36%, walker 0.37%; top 1.58% VDD with both partitions' power counted | `bank_r13`, `walker_r9`, `mmu_r23` (sign-off) |
+| Power (workload, TT) | none | bank 27.0 mW each, walker 18.7 mW; top 139.2 mW in all, each partition counted at its own run's figure | `bank_r13`, `walker_r9`, `mmu_r23` (sign-off) |
+| DRC, LVS | clean | 0 violations and LVS pass at every level | `bank_r13`, `walker_r9`, `mmu_r23` (sign-off) |
 | Partition utilization | 54% | bank 53.1%, walker 52.8% | `bank_r13`, `walker_r9` (sign-off) |
-| Die area (goal) | at most 97,500 um2 | 96,893 um2 (452.5 by 214.1 um) | `mmu_r20` (sign-off) |
-| Cells | at most 67,000 (top), 38,000 (bank), 44,000 (walker) | top 32,513, bank 16,865, walker 22,073 after synthesis | `mmu_r20`, `bank_r13`, `walker_r9` (sign-off) |
+| Die area (goal) | at most 97,500 um2 | 96,893 um2 (452.5 by 214.1 um) | `mmu_r23` (sign-off) |
+| Cells | at most 67,000 (top), 38,000 (bank), 44,000 (walker) | top 32,513, bank 16,865, walker 22,073 after synthesis | `mmu_r23`, `bank_r13`, `walker_r9` (sign-off) |
 
 ## Use
 
@@ -85,7 +90,8 @@ commit 4ef8c55 with an empty HOME it gave 8 passed, 0 failed in 24.5 minutes.
 | `make model` | both Murphi models (about 5 minutes) |
 | `make proof` | the bank's parity and multiple-hit proof with free SRAM read data (about 2 minutes) |
 | `make bank-eco`, `make walker-eco` | ECO of a routed partition against sign-off's extracted parasitics (slew, setup, hold) |
-| `make top-eco` | ECO of the routed top against sign-off's extracted parasitics |
+| `make top-eco-reroute`, `make top-eco-take` | ECO of the routed top against sign-off's extracted parasitics, its placement routed by the flow's own routing steps in `build/flow/mmu_eco`, which then becomes the top's folder |
+| `make top-eco` | the same ECO routed in its own session (kept for comparison; its routing has not ended clean) |
 | `make top-finish` | the finishing steps alone from the routed top |
 | `make handoff` | the hand-off views of every level under `build/handoff` |
 | `make checks-flat CORNER=SS` | flat timing across the levels, with each partition port's slack and outside delay in every placement |
@@ -94,18 +100,22 @@ commit 4ef8c55 with an empty HOME it gave 8 passed, 0 failed in 24.5 minutes.
 
 ## Status
 
-The top closes by class in this order: the clock first, since the top's
-registers now have a tree for each region (mmu_r20) whose roots must be
-balanced on parasitics nearer the routed ones, with shorter trunk wires, a
-region for the cells east of the walker, and the `axi_clk` root delay moved
-onto the control corner's trunk so that both clocks scale alike between
-corners; then an ECO on sign-off's parasitics for the hold and slew misses
-(`make top-eco`), whose routing must first end clean (records of mmu_r19 and
-mmu_r21); then one whole `make signoff` from a clean checkout. The flow's
-repair after global routing does not see the crossing nets' slew (record of
-mmu_r16), so those pins are left to the ECO. Three mismatches between the
-specification and the RTL found by the bench work are listed too. Every open
-item and its figure is in `signoff/pending`.
+The top closes by class. Setup and hold now pass at its sign-off
+(mmu_r23). The ECO stage runs on sign-off's parasitics and hands its
+placement to the flow's own global and detailed route (`make
+top-eco-reroute`, then `make top-eco-take`); routing only the changed nets
+in the ECO's session never ended clean (records of mmu_r19, mmu_r21 and
+mmu_r22, which shows why). Its clock steps trim the delay in front of a late
+region's root and give late or slow-edged registers a leaf of their own.
+Each round routes the whole top again, and the flow's repair after global
+routing, which judges slew and setup on global-route parasitics, leaves a
+few new slew pins and, in mmu_r25, one setup path (-18.7 ps) that the next
+round has to take up on its own parasitics. Flat skew stays over 100 ps while
+the banks' first SRAM clock pins arrive at 429 ps, and the partitions' clock
+pins are later than the specification's 170 ps. Then one whole `make signoff`
+from a clean checkout. Three mismatches between the specification and the
+RTL found by the bench work are listed too. Every open item and its figure
+is in `signoff/pending`.
 
 `make top-cells-picture` and `make top-routing-picture` (with
 `PICTURE_NAME`) draw the top's own cells by unit and its routing under
@@ -142,22 +152,24 @@ top of mmu_r18, the best routed databases on record. What is open:
 
 ## After release 1.0
 
-Main now builds the top with a clock tree for each of its regions; the top
-of mmu_r20, rebuilt by the same steps from main's scripts, replaces mmu_r18
-as the best routed top on record (setup met, hold, slew and skew still
-open). What is open on main:
+Main now builds the top with a clock tree for each of its regions (mmu_r20)
+and one ECO round on sign-off's parasitics routed by the flow's own steps;
+the top of mmu_r23, built so from mmu_r20, is the best routed top with a full
+sign-off run on record (setup and hold met). What is open on main:
 
-- the top's hold, slew and clock slew misses, and flat skew over 100 ps
-  (`mmu:slack`, `mmu:electrical`, `mmu:clocks`, `insertion_skew`,
-  `flat_timing`), and the partitions' clock pins over 170 ps in the tree
-  step's estimate (`partition_clock_pins`);
-- the top's levels check, which read a failed full run of the walker
+- the top's slew misses, the u_inv registers' port register skew and one
+  clock pin's slew, and the tap cell moved by mmu_r23's ECO round
+  (`mmu:electrical`, `mmu:clocks`, `mmu:placement`); mmu_r25 passes the
+  clock and placement checks but misses setup by 18.7 ps on two endpoints;
+- flat skew over 100 ps (`insertion_skew`) and the partitions' clock pins
+  over 170 ps (`partition_clock_pins`);
+- the top's levels check, which reads the walker's failed full runs
   (`mmu:levels`), and the walker's rtl check, whose verdict differs between
   runs on the same database (`walker_rtl_repeat`, a tool row: no own check
   stands in, since comparing the netlist with the RTL is sign-off's; gate
   simulation of the final netlist on the bench passes);
-- no whole `make signoff` run, and no `signoff run --release` run to its end
-  at any level (`release_runs`);
+- no whole `make signoff` run; `signoff run --release` passed on the bank
+  alone (`release_runs`);
 - the specification's mismatches with the RTL (`axi_write_first`,
   `walk_cache_state`, `walk_start_sweep`) and the bank's test pin side
   (`bank_test_pins`).
