@@ -28,7 +28,10 @@ tap cell moved by its ECO round leaves 18 cells without a tap, 45 pins are
 over the slew limit at SS, the nine u_inv registers east of the walker miss
 the port register skew limit (59.9 ps), one register clock pin is over the
 clock slew limit, and flat skew is 142.5 ps (see `Clocks`_ and the records
-of mmu_r23 and mmu_r25).
+of mmu_r23 and mmu_r25). A second ECO round (mmu_r26) passes the top's
+timing, clock and placement checks (setup +47.9 ps at SS, hold +9.5 ps at FF)
+with 15 pins over the slew limit, and flat timing across all levels passes
+at SS and FF (skew 99.0 ps); its record gives its full sign-off run.
 
 Outlines
 --------
@@ -465,6 +468,10 @@ at FF; the port register skew is 53.8 ps and two register clock pins see
 arrive at 461.6 to 571.8 ps at SS, the partitions' registers and SRAMs at
 429.3 to 496.4 ps, flat skew is 142.5 ps at SS and 111.8 ps at FF, and the
 partitions' clock pins arrive at 171.8 to 188.3 ps at SS (make checks-flat).
+After the second round (mmu_r26) the top's registers arrive at 469.5 to
+539.6 ps at SS, the partitions' registers and SRAMs at 440.6 to 499.0 ps,
+flat skew is 99.0 ps at SS and 74.8 ps at FF, and the partitions' clock pins
+arrive at 180.3 to 189.0 ps at SS, later than the 170 ps of the tree window.
 
 Port budgets
 ------------

@@ -477,6 +477,16 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - 0
      - 5343
      - `mmu_r25`_
+   * - mmu_r26
+     - top
+     - second ECO round, routed by the flow's steps; sign-off
+     - +47.9 (sign-off)
+     - 0
+     - +9.5 (sign-off)
+     - 0
+     - 0
+     - 5363
+     - `mmu_r26`_
 
 .. _mmu_r1: mmu_r1.rst
 .. _mmu_r2: mmu_r2.rst
@@ -523,3 +533,4 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _mmu_r22: mmu_r22.rst
 .. _mmu_r23: mmu_r23.rst
 .. _mmu_r25: mmu_r25.rst
+.. _mmu_r26: mmu_r26.rst

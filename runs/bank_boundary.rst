@@ -337,3 +337,48 @@ one bank constraint set. The least margins are setup +26.3 ps on ``u_walker`` at
 u_bank3. Flat timing of mmu_r23 as a whole gives setup +4.8 ps at SS and hold +4.2 ps at FF, both
 met; insertion 571.8 ps; skew 142.5 ps at SS and 111.8 ps at FF, over the 100 ps target
 (``insertion_skew``).
+
+On mmu_r26
+----------
+
+The same flat timing on mmu_r26, the second ECO round (record of mmu_r26), on the same partition
+databases (runs/flat/*_r26.csv):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - u_bank0
+     - +270.5 ps
+     - +68.3 ps
+     - +575.3 ps
+     - +22.1 ps
+   * - u_bank1
+     - +141.0 ps
+     - +113.5 ps
+     - +531.9 ps
+     - +30.6 ps
+   * - u_bank2
+     - +269.9 ps
+     - +52.8 ps
+     - +573.2 ps
+     - +15.9 ps
+   * - u_bank3
+     - +164.4 ps
+     - +101.7 ps
+     - +529.0 ps
+     - +34.2 ps
+   * - u_walker
+     - +55.0 ps
+     - +60.1 ps
+     - +203.9 ps
+     - +11.9 ps
+
+Every port of every bank placement and of the walker meets setup and hold at both corners from the
+one bank constraint set; the least margins are setup +55.0 ps and hold +11.9 ps, both on
+``u_walker``. ``make checks-flat`` passes at SS and FF on this run: setup +4.8 ps at SS, hold
++8.3 ps at FF, insertion 539.6 ps, skew 99.0 ps at SS and 74.8 ps at FF.

@@ -8,28 +8,26 @@ macros each), walks misses in a hardened walker partition (`mmu_walker`,
 assembles them in a top level (`mmu`) that arbitrates the two lookup ports,
 steers requests to the banks, queues misses and sequences invalidations.
 
-<img src="runs/mmu_r23_routing.png" width="640" alt="routed top level mmu_r23: the top's own routing in the west strip, the channels, the back end and the control corner above the walker">
+<img src="runs/mmu_r26_routing.png" width="640" alt="routed top level mmu_r26: the top's own routing in the west strip, the channels, the back end and the control corner above the walker">
 
 The design is **not signed off**. Every level was rebuilt from a clean
 checkout with an empty build folder by the steps of `make signoff`, run one
 by one (records bank_r13, walker_r9, mmu_r18), the top was run again from
 its placement with a clock tree for each of its regions (mmu_r20), and then
-through one ECO round on sign-off's parasitics, whose placement the flow's
-own global and detailed route now route (mmu_r23). The bank's full sign-off
-run says **SIGNOFF PASS**, and so does its `--release` run. The walker's
-said SIGNOFF PASS in one full run and failed its rtl check alone in four
-others on the same database and RTL; that check passes alone, and the
-difference is listed as a tool item (`walker_rtl_repeat`). The top
-(`mmu_r23`, routed to GDS with no router violation) ends **SIGNOFF FAIL**:
-setup and hold now pass at every corner (+18.6 ps at SS, +1.1 ps at FF), but
-its placement check fails on one tap cell that the ECO round let the
-legaliser move (18 cells without a tap), 45 pins exceed the slew limit, the
-nine u_inv registers east of the walker miss the port register skew limit,
-one register clock pin exceeds the clock slew limit, and flat skew is
-142.5 ps against 100 ps. The next round from mmu_r20 with the tap cells held
-(mmu_r25) passes the placement check and every clock check but misses setup
-by 18.7 ps on two endpoints; a further round (mmu_r26) is in its record. The
-open items and their figures are listed in `signoff/pending` and under
+through ECO rounds on sign-off's parasitics, whose placement the flow's own
+global and detailed route now route (mmu_r23, mmu_r25, mmu_r26). The bank's
+full sign-off run says **SIGNOFF PASS**, and so does its `--release` run.
+The walker's said SIGNOFF PASS in one full run and failed its rtl check alone
+in four others on the same database and RTL; that check passes alone, and
+the difference is listed as a tool item (`walker_rtl_repeat`). The top's
+best database is mmu_r26 (mmu_r20, then two ECO rounds): its timing, clock
+and placement groups pass (setup +47.9 ps at SS, hold +9.5 ps at FF, port
+register skew and clock slew within limits) except slew, with 15 pins over
+the limit at SS, and flat timing across all levels passes at SS and FF for
+the first time (skew 99.0 ps, insertion 539.6 ps). The last full sign-off
+run of the top on record is mmu_r23's (SIGNOFF FAIL on one tap cell that its
+ECO round let the legaliser move, since fixed; setup and hold met). The open
+items and their figures are listed in `signoff/pending` and under
 [Status](#status).
 
 The RTL is frozen at commit af04adb. A later RTL change needs a reason from a
@@ -54,12 +52,13 @@ estimate.
 | Sign-off verdict | SIGNOFF PASS at every level | bank PASS (and `--release` PASS); walker PASS in one full run, FAIL on its rtl check alone in four others on the same database (pending `walker_rtl_repeat`, a tool row); top FAIL on its placement check (one tap cell moved by the ECO round), open items pending | `bank_r13`, `walker_r9`, `mmu_r23` |
 | Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +4.8 ps, walker +23.9 ps, top +18.6 ps | `bank_r13`, `walker_r9`, `mmu_r23` (sign-off) |
 | Hold at FF | slack at least 0 | bank +6.0 ps, walker +8.8 ps, top +1.1 ps (+12.5 ps at TT) | `bank_r13`, `walker_r9`, `mmu_r23` (sign-off) |
-| Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | skew 59.9 ps (nine u_inv registers); 76.0 ps on 1 pin; mmu_r25 passes both | `mmu_r23` (sign-off), `mmu_r25` (timing groups) |
+| Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | both met (mmu_r23: skew 59.9 ps on the nine u_inv registers, 76.0 ps on 1 pin) | `mmu_r26` (timing groups), `mmu_r23` (sign-off) |
+| Top after its second ECO round | setup, hold at least 0; no slew pin over the limit | setup +47.9 ps at SS, hold +9.5 ps; 15 slew pins at SS | `mmu_r26` (timing groups) |
 | Partition tree from its clock pin | 280 ps plus or minus 20 | bank mean 281.7 ps, skew 21.5 ps; walker 280.6 ps, 20.7 ps | `bank_r13`, `walker_r9` (sign-off) |
-| Partition clock pins at SS | at most 170 ps | 171.8 to 188.3 ps | `mmu_r23`, `make checks-flat` |
-| Flat insertion, skew | 595 ps, 100 ps | 571.8 ps; skew 142.5 ps at SS, 111.8 ps at FF; partitions' registers and SRAMs at 429.3 to 496.4 ps, the top's own at 461.6 to 571.8 ps | `mmu_r23`, `make checks-flat` |
-| Flat setup and hold | slack at least 0 | setup +4.8 ps at SS, hold +4.2 ps at FF | `mmu_r23`, `make checks-flat` |
-| Bank boundary (rebudget) | every port meets setup and hold in every placement | every bank port in all four placements at SS and FF (least +142.3 ps setup at SS, +4.2 ps hold at FF); walker ports meet both (+26.3 ps setup at SS, +14.5 ps hold at FF) | `mmu_r23`, `make checks-flat` |
+| Partition clock pins at SS | at most 170 ps | 180.3 to 189.0 ps | `mmu_r26`, `make checks-flat` |
+| Flat insertion, skew | 595 ps, 100 ps | 539.6 ps; skew 99.0 ps at SS, 74.8 ps at FF; partitions' registers and SRAMs at 440.6 to 499.0 ps, the top's own at 469.5 to 539.6 ps (mmu_r23: skew 142.5 ps) | `mmu_r26`, `make checks-flat` |
+| Flat setup and hold | slack at least 0 | setup +4.8 ps at SS, hold +8.3 ps at FF | `mmu_r26`, `make checks-flat` |
+| Bank boundary (rebudget) | every port meets setup and hold in every placement | every bank port in all four placements at SS and FF (least +141.0 ps setup at SS, +15.9 ps hold at FF); walker ports meet both (+55.0 ps setup at SS, +11.9 ps hold at FF) | `mmu_r26`, `make checks-flat` |
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
 | Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | `mmu_r23`, `bank_r13`, `walker_r9` (sign-off) |
@@ -79,7 +78,7 @@ bench and mutants through `signoff`, the bank's parity and multiple-hit
 proof, takes the bank through global placement with its constraint, macro,
 supply and plan checks, and runs the early sign-off of every level. The long
 steps run side by side. It prints `N passed, N failed`; on a clean clone of
-commit 4ef8c55 with an empty HOME it gave 8 passed, 0 failed in 24.5 minutes.
+commit d8e32be with an empty HOME it gave 8 passed, 0 failed in 26.5 minutes.
 
 | Command | What it does |
 |---|---|
@@ -109,10 +108,10 @@ mmu_r22, which shows why). Its clock steps trim the delay in front of a late
 region's root and give late or slow-edged registers a leaf of their own.
 Each round routes the whole top again, and the flow's repair after global
 routing, which judges slew and setup on global-route parasitics, leaves a
-few new slew pins and, in mmu_r25, one setup path (-18.7 ps) that the next
-round has to take up on its own parasitics. Flat skew stays over 100 ps while
-the banks' first SRAM clock pins arrive at 429 ps, and the partitions' clock
-pins are later than the specification's 170 ps. Then one whole `make signoff`
+few new slew pins (15 on mmu_r26) and, in mmu_r25, one setup path
+(-18.7 ps) that the next round took up on its own parasitics (mmu_r26).
+Flat skew is 99.0 ps on mmu_r26, just under 100 ps, and the partitions'
+clock pins are later than the specification's 170 ps. Then one whole `make signoff`
 from a clean checkout. Three mismatches between the specification and the
 RTL found by the bench work are listed too. Every open item and its figure
 is in `signoff/pending`.
@@ -153,23 +152,20 @@ top of mmu_r18, the best routed databases on record. What is open:
 ## After release 1.0
 
 Main now builds the top with a clock tree for each of its regions (mmu_r20)
-and one ECO round on sign-off's parasitics routed by the flow's own steps;
-the top of mmu_r23, built so from mmu_r20, is the best routed top with a full
-sign-off run on record (setup and hold met). What is open on main:
+and ECO rounds on sign-off's parasitics routed by the flow's own steps; the
+top of mmu_r26, built so from mmu_r20 in two rounds, is the best routed top
+(setup, hold, clocks, placement and flat timing met). What is open on main:
 
-- the top's slew misses, the u_inv registers' port register skew and one
-  clock pin's slew, and the tap cell moved by mmu_r23's ECO round
-  (`mmu:electrical`, `mmu:clocks`, `mmu:placement`); mmu_r25 passes the
-  clock and placement checks but misses setup by 18.7 ps on two endpoints;
-- flat skew over 100 ps (`insertion_skew`) and the partitions' clock pins
-  over 170 ps (`partition_clock_pins`);
+- the top's slew pins (`mmu:electrical`: 15 on mmu_r26);
+- the partitions' clock pins over 170 ps (`partition_clock_pins`);
 - the top's levels check, which reads the walker's failed full runs
   (`mmu:levels`), and the walker's rtl check, whose verdict differs between
   runs on the same database (`walker_rtl_repeat`, a tool row: no own check
   stands in, since comparing the netlist with the RTL is sign-off's; gate
   simulation of the final netlist on the bench passes);
-- no whole `make signoff` run; `signoff run --release` passed on the bank
-  alone (`release_runs`);
+- no whole `make signoff` run, which runs one ECO round of the top where
+  mmu_r26 took two; `signoff run --release` passed on the bank alone
+  (`release_runs`);
 - the specification's mismatches with the RTL (`axi_write_first`,
   `walk_cache_state`, `walk_start_sweep`) and the bank's test pin side
   (`bank_test_pins`).
