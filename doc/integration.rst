@@ -31,7 +31,9 @@ clock slew limit, and flat skew is 142.5 ps (see `Clocks`_ and the records
 of mmu_r23 and mmu_r25). A second ECO round (mmu_r26) passes the top's
 timing, clock and placement checks (setup +47.9 ps at SS, hold +9.5 ps at FF)
 with 15 pins over the slew limit, and flat timing across all levels passes
-at SS and FF (skew 99.0 ps); its record gives its full sign-off run.
+at SS and FF (skew 99.0 ps); its full sign-off run ends SIGNOFF OPEN with
+27 checks passed, the slew pins and the levels check open (record of
+mmu_r26).
 
 Outlines
 --------

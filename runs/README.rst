@@ -479,7 +479,7 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - `mmu_r25`_
    * - mmu_r26
      - top
-     - second ECO round, routed by the flow's steps; sign-off
+     - second ECO round, routed by the flow's steps; sign-off OPEN (slew, levels)
      - +47.9 (sign-off)
      - 0
      - +9.5 (sign-off)

@@ -24,9 +24,9 @@ best database is mmu_r26 (mmu_r20, then two ECO rounds): its timing, clock
 and placement groups pass (setup +47.9 ps at SS, hold +9.5 ps at FF, port
 register skew and clock slew within limits) except slew, with 15 pins over
 the limit at SS, and flat timing across all levels passes at SS and FF for
-the first time (skew 99.0 ps, insertion 539.6 ps). The last full sign-off
-run of the top on record is mmu_r23's (SIGNOFF FAIL on one tap cell that its
-ECO round let the legaliser move, since fixed; setup and hold met). The open
+the first time (skew 99.0 ps, insertion 539.6 ps). Its full sign-off run
+ends **SIGNOFF OPEN** with 27 checks passed: only the slew pins and the
+levels check (the walker's failed runs) are open. The open
 items and their figures are listed in `signoff/pending` and under
 [Status](#status).
 
@@ -40,7 +40,7 @@ at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM views and the
 specification's uncertainty. Sign-off figures are from the full `signoff run`
 of each level with `--record` on the rebuilt databases: bank_r13
 (`build/signoff/mmu_bank`), walker_r9 (`build/signoff/mmu_walker_full2`) and
-mmu_r23 (`build/signoff/mmu`), the ECO round of mmu_r20, the top run again
+mmu_r26 (`build/signoff/mmu`), two ECO rounds on mmu_r20, the top run again
 from mmu_r18's placement with a clock tree for each region. These runs are
 the steps of `make signoff` run by hand, side by side, so this table does not
 come from one whole `make signoff` run.
@@ -49,11 +49,11 @@ estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (and `--release` PASS); walker PASS in one full run, FAIL on its rtl check alone in four others on the same database (pending `walker_rtl_repeat`, a tool row); top FAIL on its placement check (one tap cell moved by the ECO round), open items pending | `bank_r13`, `walker_r9`, `mmu_r23` |
-| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +4.8 ps, walker +23.9 ps, top +18.6 ps | `bank_r13`, `walker_r9`, `mmu_r23` (sign-off) |
-| Hold at FF | slack at least 0 | bank +6.0 ps, walker +8.8 ps, top +1.1 ps (+12.5 ps at TT) | `bank_r13`, `walker_r9`, `mmu_r23` (sign-off) |
-| Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | both met (mmu_r23: skew 59.9 ps on the nine u_inv registers, 76.0 ps on 1 pin) | `mmu_r26` (timing groups), `mmu_r23` (sign-off) |
-| Top after its second ECO round | setup, hold at least 0; no slew pin over the limit | setup +47.9 ps at SS, hold +9.5 ps; 15 slew pins at SS | `mmu_r26` (timing groups) |
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (and `--release` PASS); walker PASS in one full run, FAIL on its rtl check alone in four others on the same database (pending `walker_rtl_repeat`, a tool row); top OPEN (slew pins and the levels check pending; mmu_r23 failed its placement check) | `bank_r13`, `walker_r9`, `mmu_r26` |
+| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +4.8 ps, walker +23.9 ps, top +47.9 ps | `bank_r13`, `walker_r9`, `mmu_r26` (sign-off) |
+| Hold at FF | slack at least 0 | bank +6.0 ps, walker +8.8 ps, top +9.5 ps (+24.2 ps at TT) | `bank_r13`, `walker_r9`, `mmu_r26` (sign-off) |
+| Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | skew 38.6 ps, slew 25.4 ps (mmu_r23: 59.9 ps and 76.0 ps) | `mmu_r26` (sign-off) |
+| Slew at the top | no pin over the limit | 15 pins at SS, 8 at TT and FF (mmu_r23: 45) | `mmu_r26` (sign-off) |
 | Partition tree from its clock pin | 280 ps plus or minus 20 | bank mean 281.7 ps, skew 21.5 ps; walker 280.6 ps, 20.7 ps | `bank_r13`, `walker_r9` (sign-off) |
 | Partition clock pins at SS | at most 170 ps | 180.3 to 189.0 ps | `mmu_r26`, `make checks-flat` |
 | Flat insertion, skew | 595 ps, 100 ps | 539.6 ps; skew 99.0 ps at SS, 74.8 ps at FF; partitions' registers and SRAMs at 440.6 to 499.0 ps, the top's own at 469.5 to 539.6 ps (mmu_r23: skew 142.5 ps) | `mmu_r26`, `make checks-flat` |
@@ -61,14 +61,14 @@ estimate.
 | Bank boundary (rebudget) | every port meets setup and hold in every placement | every bank port in all four placements at SS and FF (least +141.0 ps setup at SS, +15.9 ps hold at FF); walker ports meet both (+55.0 ps setup at SS, +11.9 ps hold at FF) | `mmu_r26`, `make checks-flat` |
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
-| Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | `mmu_r23`, `bank_r13`, `walker_r9` (sign-off) |
-| Mutants caught | at least 85% of the draw (control 70%) | top 28 of 30, bank 30 of 30, walker 26 of 30 (control 100% at each) | `mmu_r23`, `bank_r13`, `walker_r9` (sign-off) |
-| Static IR drop | 2% a rail at the top, 1.0% in a partition | bank 0.36%, walker 0.37%; top 1.58% VDD with both partitions' power counted | `bank_r13`, `walker_r9`, `mmu_r23` (sign-off) |
-| Power (workload, TT) | none | bank 27.0 mW each, walker 18.7 mW; top 139.2 mW in all, each partition counted at its own run's figure | `bank_r13`, `walker_r9`, `mmu_r23` (sign-off) |
-| DRC, LVS | clean | 0 violations and LVS pass at every level | `bank_r13`, `walker_r9`, `mmu_r23` (sign-off) |
+| Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | `mmu_r26`, `bank_r13`, `walker_r9` (sign-off) |
+| Mutants caught | at least 85% of the draw (control 70%) | top 28 of 30, bank 30 of 30, walker 26 of 30 (control 100% at each) | `mmu_r26`, `bank_r13`, `walker_r9` (sign-off) |
+| Static IR drop | 2% a rail at the top, 1.0% in a partition | bank 0.36%, walker 0.37%; top 1.58% VDD with both partitions' power counted | `bank_r13`, `walker_r9`, `mmu_r26` (sign-off) |
+| Power (workload, TT) | none | bank 27.0 mW each, walker 18.7 mW; top 139.2 mW in all, each partition counted at its own run's figure | `bank_r13`, `walker_r9`, `mmu_r26` (sign-off) |
+| DRC, LVS | clean | 0 violations and LVS pass at every level | `bank_r13`, `walker_r9`, `mmu_r26` (sign-off) |
 | Partition utilization | 54% | bank 53.1%, walker 52.8% | `bank_r13`, `walker_r9` (sign-off) |
-| Die area (goal) | at most 97,500 um2 | 96,893 um2 (452.5 by 214.1 um) | `mmu_r23` (sign-off) |
-| Cells | at most 67,000 (top), 38,000 (bank), 44,000 (walker) | top 32,513, bank 16,865, walker 22,073 after synthesis | `mmu_r23`, `bank_r13`, `walker_r9` (sign-off) |
+| Die area (goal) | at most 97,500 um2 | 96,893 um2 (452.5 by 214.1 um) | `mmu_r26` (sign-off) |
+| Cells | at most 67,000 (top), 38,000 (bank), 44,000 (walker) | top 32,513, bank 16,865, walker 22,073 after synthesis | `mmu_r26`, `bank_r13`, `walker_r9` (sign-off) |
 
 ## Use
 
@@ -78,7 +78,7 @@ bench and mutants through `signoff`, the bank's parity and multiple-hit
 proof, takes the bank through global placement with its constraint, macro,
 supply and plan checks, and runs the early sign-off of every level. The long
 steps run side by side. It prints `N passed, N failed`; on a clean clone of
-commit d8e32be with an empty HOME it gave 8 passed, 0 failed in 26.5 minutes.
+commit bf6c8c8 with an empty HOME it gave 8 passed, 0 failed in 23.6 minutes.
 
 | Command | What it does |
 |---|---|
