@@ -122,6 +122,8 @@ signoff:
 	$(call top_eco_round)
 	signoff run signoff/mmu.toml --only parasitics --out $(BUILD)/signoff/mmu -D work=$(BUILD)/flow/mmu
 	+$(MAKE) top-eco-vt
+	$(call top_eco_round)
+	$(call top_eco_round)
 	rm -f $(BUILD)/signoff.failed
 	signoff run signoff/mmu_bank.toml --out $(BUILD)/signoff/mmu_bank -D work=$(call block_dir,bank) || touch $(BUILD)/signoff.failed
 	signoff run signoff/mmu_walker.toml --out $(BUILD)/signoff/mmu_walker -D work=$(call block_dir,walker) || touch $(BUILD)/signoff.failed

@@ -429,3 +429,54 @@ one bank constraint set; the least margins are setup +40.7 ps on ``u_walker`` at
 +18.8 ps on ``u_bank2`` at FF. ``make checks-flat`` passes at SS and FF: setup +4.8 ps at SS, hold
 +8.3 ps at FF, insertion 525.6 ps, skew 81.2 ps at SS and 62.9 ps at FF. The partitions' clock pins
 arrive at 183.2 to 188.2 ps at SS (specification: at most 170 ps; ``partition_clock_pins``).
+
+On mmu_r31
+----------
+
+The same flat timing on mmu_r31, the top after two more ECO rounds with load splits (record of
+mmu_r30), on the same partition databases, with the SPEF of mmu_r31's full sign-off run (``make
+checks-flat CORNER=SS`` and ``CORNER=FF``; runs/flat/*_r31.csv). mmu_r30's round buffered 95 nets
+into partition input pins whose slew had been over the views' largest table slew of 320 ps (up to
+598 ps into ``u_bank2/cmd_data[61]`` on mmu_r29):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - setup at SS
+     - hold at SS
+     - setup at FF
+     - hold at FF
+   * - u_bank0
+     - +313.8 ps
+     - +87.8 ps
+     - +640.1 ps
+     - +37.2 ps
+   * - u_bank1
+     - +121.0 ps
+     - +108.7 ps
+     - +509.9 ps
+     - +29.2 ps
+   * - u_bank2
+     - +307.0 ps
+     - +70.4 ps
+     - +607.1 ps
+     - +29.2 ps
+   * - u_bank3
+     - +130.0 ps
+     - +106.2 ps
+     - +499.2 ps
+     - +28.7 ps
+   * - u_walker
+     - +28.4 ps
+     - +83.3 ps
+     - +216.0 ps
+     - +26.5 ps
+
+Every port of every bank placement and of the walker meets setup and hold at both corners from the
+one bank constraint set; the least margins are setup +28.4 ps on ``u_walker`` at SS and hold
++26.5 ps on ``u_walker`` at FF (the banks' least hold, +28.7 ps on ``u_bank3``, is 9.9 ps more than
+on mmu_r29). ``make checks-flat`` passes at SS and FF: setup +4.8 ps at SS, hold +8.3 ps at FF,
+insertion 513.9 ps, skew 78.0 ps at SS and 61.8 ps at FF. The partitions' clock pins arrive at
+187.2 to 194.5 ps at SS (specification: at most 170 ps; ``partition_clock_pins``), 4 to 6 ps later
+than on mmu_r29 after two full reroutes.

@@ -200,6 +200,13 @@ foreach net $edge_nets {
   set_dont_touch [get_nets [$net getName]]
 }
 utl::info FLW 941 "[llength $edge_nets] nets along the die's top and bottom edges kept out of design repair."
+# Nets whose extracted slew at the slow corner is within 40 ps of the limit of 320 ps have loads
+# moved behind a buffer (flow/mmu/eco_split.tcl): on mmu_r29's parasitics, 9 nets, among them the
+# net of eleven of its twelve slew misses. The margin covers the change that a full reroute makes
+# to nets the ECO leaves as they were (mmu_r28 to mmu_r29: a few ps).
+source flow/mmu/eco_split.tcl
+set split_buffers [eco_split_nets [eco_slow_nets 280] BUFx12f_ASAP7_75t_L]
+utl::info FLW 989 "[llength $split_buffers] nets split behind a buffer."
 repair_design -slew_margin 10 -cap_margin 10 -verbose
 repair_timing -setup_margin 10 -hold_margin 10 -repair_tns 100 -verbose
 utl::info FLW 954 [format "After repair (new nets unextracted): setup %.1f ps, hold %.1f ps, %d misses." \
