@@ -38,7 +38,12 @@ the die's top and bottom edges at three times the minimum spacing, and
 threshold swaps on the routed top (mmu_r29) leave 12 pins over the slew
 limit, eleven on one net of the back end; the walker's full run now passes,
 so the top's levels check passes, and flat skew is 81.2 ps at SS (records of
-mmu_r27 and mmu_r28).
+mmu_r27 and mmu_r28). Two more rounds (mmu_r30, mmu_r31) split the nets whose
+extracted slew is within 40 ps of the limit and buffer the nets into
+partition input pins whose slew was past the views' tables; mmu_r31's full
+sign-off run passed every one of the top's own checks and failed its levels
+check, which read a walker run at four jobs made to retry a tool item
+(record of mmu_r30); its release run followed.
 
 Outlines
 --------
@@ -482,7 +487,11 @@ arrive at 180.3 to 189.0 ps at SS, later than the 170 ps of the tree window.
 On mmu_r29 the top's registers arrive at 445.6 to 525.6 ps at SS, the
 partitions' registers and SRAMs at 444.4 to 504.2 ps, flat skew is 81.2 ps
 at SS and 62.9 ps at FF, and the partitions' clock pins arrive at 183.2 to
-188.2 ps at SS (make checks-flat on mmu_r29's full sign-off SPEF).
+188.2 ps at SS (make checks-flat on mmu_r29's full sign-off SPEF). On
+mmu_r31 the top's registers arrive at 436.0 to 513.9 ps at SS, the
+partitions' registers and SRAMs at 447.9 to 507.1 ps, flat skew is 78.0 ps at
+SS and 61.8 ps at FF, and the partitions' clock pins arrive at 187.2 to
+194.5 ps at SS (make checks-flat on mmu_r31's full sign-off SPEF).
 
 Port budgets
 ------------

@@ -517,6 +517,26 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - 0
      - 5371
      - `mmu_r28`_
+   * - mmu_r30
+     - top
+     - ECO round on mmu_r29 with load splits; timing groups (3 slew pins at SS)
+     - +39.4 (sign-off timing groups)
+     - 0
+     - +13.9 (sign-off timing groups)
+     - 0
+     - 0
+     - 5389
+     - `mmu_r30`_
+   * - mmu_r31
+     - top
+     - ECO round on mmu_r30 with load splits; full sign-off: every check of its own PASS, levels FAIL on a walker retry's folder
+     - +26.4 (sign-off)
+     - 0
+     - +10.4 (sign-off)
+     - 0
+     - 0
+     - 5395
+     - `mmu_r30`_
 
 .. _mmu_r1: mmu_r1.rst
 .. _mmu_r2: mmu_r2.rst
@@ -566,3 +586,4 @@ says otherwise. Figures of the top that rest on provisional partition views are 
 .. _mmu_r26: mmu_r26.rst
 .. _mmu_r27: mmu_r27.rst
 .. _mmu_r28: mmu_r28.rst
+.. _mmu_r30: mmu_r30.rst
