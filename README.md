@@ -80,7 +80,9 @@ bench and mutants through `signoff`, the bank's parity and multiple-hit
 proof, takes the bank through global placement with its constraint, macro,
 supply and plan checks, and runs the early sign-off of every level. The long
 steps run side by side. It prints `N passed, N failed`; on a clean clone of
-commit d83ed75 with an empty HOME it gave 8 passed, 0 failed in 24.9 minutes.
+commit 1ef63c7 with an empty HOME it gave 8 passed, 0 failed in 28.9 minutes
+(with the top's release run and a walker run beside it; d83ed75: 24.9
+minutes on a quieter machine).
 
 | Command | What it does |
 |---|---|
