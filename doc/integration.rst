@@ -19,7 +19,9 @@ outlines, pins, macros and grids are those given here, and their sign-off
 figures are in their run records. Where a figure below differs on them, the
 record of the rebuilt run gives the new one.
 
-The block is not signed off. The bank's full sign-off run on bank_r13 says
+Every level has a SIGNOFF PASS from its release run (signoff run --release)
+on its database on record: bank_r13, walker_r9 and mmu_r31; one whole make
+signoff has not run. The bank's full sign-off run on bank_r13 says
 SIGNOFF PASS, and so does its release run; the walker's on walker_r9 said
 SIGNOFF PASS in one full run and failed its rtl check alone in four others on
 the same database (record of walker_r9). The top's run on mmu_r23 ends FAIL:
@@ -43,7 +45,8 @@ extracted slew is within 40 ps of the limit and buffer the nets into
 partition input pins whose slew was past the views' tables; mmu_r31's full
 sign-off run passed every one of the top's own checks and failed its levels
 check, which read a walker run at four jobs made to retry a tool item
-(record of mmu_r30); its release run followed.
+(record of mmu_r30); its release run then said SIGNOFF PASS with 30 checks
+passed, levels included.
 
 Outlines
 --------

@@ -529,7 +529,7 @@ says otherwise. Figures of the top that rest on provisional partition views are 
      - `mmu_r30`_
    * - mmu_r31
      - top
-     - ECO round on mmu_r30 with load splits; full sign-off: every check of its own PASS, levels FAIL on a walker retry's folder
+     - ECO round on mmu_r30 with load splits; full sign-off: every check of its own PASS, levels FAIL on a walker retry's folder; release run SIGNOFF PASS
      - +26.4 (sign-off)
      - 0
      - +10.4 (sign-off)

@@ -204,3 +204,25 @@ the tool row ``walker_rtl_repeat`` again (``--out build/signoff/mmu_walker_j4``;
 as in the four runs before, every other check passing). That folder was moved out of build/signoff;
 the walker's own run in its default folder (SIGNOFF PASS) and its release run stand. Its figures
 replace mmu_r29's in runs/signoff.csv.
+
+mmu_r31: release run
+--------------------
+
+With the walker retry's folder moved out of build/signoff, ``signoff run signoff/mmu.toml --release
+-j 8 --out build/release/mmu`` on mmu_r31 (6,998 s for its longest check, the drc check)::
+
+  PASS  electrical   13 of 13 items passed, 328 s
+  PASS  slack        30 of 30 items passed, 332 s
+  PASS  rtl          6 of 6 items passed, 5514 s
+  PASS  mutants      2 of 2 items passed, 6523 s
+  PASS  drc          3 of 3 items passed, 6998 s
+  PASS  levels       2 of 2 items passed, 0 s
+  PASS  goals        3 of 3 items passed, 0 s
+  PASS  record       17 of 17 items passed, 0 s
+  SIGNOFF PASS mmu: 30 passed; not applicable: frozen, antenna, rebuilt, faults
+
+The walker was tried once more at four jobs from an uncommitted copy of its configuration with
+``patience = 2`` (named mmu_walker-p2, ``--out build/signoff/mmu_walker_p2``): its rtl check passed and
+so did every other check but record, which has no row for that name; its folder was moved out of
+build/signoff before the release run's levels check. One run does not settle whether the
+time-outs cause ``walker_rtl_repeat``, so the walker's configuration was not changed.

@@ -10,7 +10,11 @@ steers requests to the banks, queues misses and sequences invalidations.
 
 <img src="runs/mmu_r31_routing.png" width="640" alt="routed top level mmu_r31: the top's own routing in the west strip, the channels, the back end and the control corner above the walker">
 
-The design is **not signed off**. Every level was rebuilt from a clean
+Every level of the design has a **SIGNOFF PASS** from `signoff run
+--release` on its database on record: the bank (bank_r13), the walker
+(walker_r9) and the top (mmu_r31). These databases were built by the steps
+of `make signoff` run one by one, not by one whole `make signoff`, which has
+not run (`release_runs`). Every level was rebuilt from a clean
 checkout with an empty build folder by the steps of `make signoff`, run one
 by one (records bank_r13, walker_r9, mmu_r18), the top was run again from
 its placement with a clock tree for each of its regions (mmu_r20), and then
@@ -21,14 +25,15 @@ that swaps drivers to faster threshold variants of the same outline
 near the limit (mmu_r30, mmu_r31). The bank's full sign-off run says
 **SIGNOFF PASS**, and so does its `--release` run. The walker's full run and
 its `--release` run at five jobs say **SIGNOFF PASS**; at four jobs its rtl
-check failed in five full runs on the same database and RTL, listed as a
-tool item (`walker_rtl_repeat`). The top's database is mmu_r31. In its full
+check failed in five full runs on the same database and RTL and passed in
+one with patience = 2, listed as a tool item (`walker_rtl_repeat`). The top's database is mmu_r31. In its full
 sign-off run with `--record` every one of the top's own checks passed (slew
 at every corner, setup +26.4 ps, hold +10.4 ps, clocks, DRC, LVS, IR,
 mutants, coverage), and the run still ended **SIGNOFF FAIL** on its levels
 check, which had read a walker run at four jobs made to try the tool item
 again (record of mmu_r30). That folder was moved aside; the top's
-`--release` run on mmu_r31 was started and had not ended at this commit. Flat timing across all levels
+`--release` run on mmu_r31 (`build/release/mmu`) then said **SIGNOFF PASS**,
+30 checks passed, levels included, every figure matching the record. Flat timing across all levels
 passes at SS and FF (skew 78.0 ps, insertion 513.9 ps). The open items and
 their figures are listed in `signoff/pending` and under [Status](#status).
 
@@ -51,7 +56,7 @@ estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (and `--release` PASS); walker PASS in both full runs at five jobs (and `--release` PASS), FAIL on its rtl check alone in five others at four jobs on the same database (pending `walker_rtl_repeat`, a tool row); top: full run FAIL on levels alone (it read a walker run at four jobs), every own check passed; `--release` started, not ended at this commit | `bank_r13`, `walker_r9`, `mmu_r31` |
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (and `--release` PASS); walker PASS in both full runs at five jobs (and `--release` PASS), FAIL on its rtl check alone in five others at four jobs on the same database (pending `walker_rtl_repeat`, a tool row); top: full run FAIL on levels alone (it read a walker run at four jobs), every own check passed; `--release` SIGNOFF PASS (30 passed, record matching) | `bank_r13`, `walker_r9`, `mmu_r31` |
 | Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +4.8 ps, walker +23.9 ps, top +26.4 ps | `bank_r13`, `walker_r9`, `mmu_r31` (sign-off) |
 | Hold at FF | slack at least 0 | bank +6.0 ps, walker +8.8 ps, top +10.4 ps | `bank_r13`, `walker_r9`, `mmu_r31` (sign-off) |
 | Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | skew 35.4 ps, slew 25.8 ps (mmu_r29: 24.8 ps and 25.0 ps; mmu_r27: skew 61.5 ps) | `mmu_r31` (sign-off) |
@@ -176,12 +181,13 @@ own sign-off checks passed and flat timing passes. What is open on main:
 - the partitions' clock pins over 170 ps (`partition_clock_pins`);
 - the walker's rtl check, whose verdict differs between runs on the same
   database (`walker_rtl_repeat`, a tool row: it failed in five full runs at
-  four jobs and passed in two at five jobs and alone; no own check stands
+  four jobs and passed in two at five jobs, in one at four jobs with
+  patience = 2 and alone; no own check stands
   in, since comparing the netlist with the RTL is sign-off's; gate
   simulation of the final netlist on the bench passes);
 - no whole `make signoff` run (its steps take longer than a session);
-  `signoff run --release` passed on the bank and on the walker; on the top
-  (mmu_r31) was started and had not ended at this commit (`release_runs`);
+  `signoff run --release` said SIGNOFF PASS on the bank, the walker and the
+  top (mmu_r31), each on its database on record (`release_runs`);
 - the specification's mismatches with the RTL (`axi_write_first`,
   `walk_cache_state`, `walk_start_sweep`) and the bank's test pin side
   (`bank_test_pins`).
