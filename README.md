@@ -85,9 +85,9 @@ bench and mutants through `signoff`, the bank's parity and multiple-hit
 proof, takes the bank through global placement with its constraint, macro,
 supply and plan checks, and runs the early sign-off of every level. The long
 steps run side by side. It prints `N passed, N failed`; on a clean clone of
-commit 1ef63c7 with an empty HOME it gave 8 passed, 0 failed in 28.9 minutes
-(with the top's release run and a walker run beside it; d83ed75: 24.9
-minutes on a quieter machine).
+commit ac1bd0f with an empty HOME it gave 8 passed, 0 failed in 28.6 minutes
+(1ef63c7: 8 passed, 0 failed in 28.9 minutes with the top's release run and
+a walker run beside it).
 
 | Command | What it does |
 |---|---|
@@ -176,7 +176,8 @@ Main now builds the top with a clock tree for each of its regions (mmu_r20),
 ECO rounds on sign-off's parasitics routed by the flow's own steps, and
 threshold swaps and load splits on the routed top; mmu_r31, built so from
 mmu_r20 in six rounds and the swaps, is the top on record: every one of its
-own sign-off checks passed and flat timing passes. What is open on main:
+own sign-off checks passed, its release run says SIGNOFF PASS, and flat
+timing passes. What is open on main:
 
 - the partitions' clock pins over 170 ps (`partition_clock_pins`);
 - the walker's rtl check, whose verdict differs between runs on the same
