@@ -6,8 +6,11 @@ unset_clock_latency [all_clocks]
 unset_clock_latency [get_pins {u_bank*/clk u_walker/clk}]
 set_propagated_clock [all_clocks]
 
-# registers of clk: each region's root is delayed until its registers' mean arrival is 450 ps
-clock_regions_balance 450 $delay_cells
+# registers of clk: each region's root is delayed until its registers' mean arrival is 428 ps on
+# placement parasitics, 22 ps ahead of the plan's 450 ps: the routed top's registers came 44 ps
+# (clk) and 18 ps (axi_clk) after this estimate on mmu_r31 with sign-off's parasitics, and the
+# trial mmu_c1 took this target with the branch below
+clock_regions_balance 428 $delay_cells
 
 # registers of axi_clk, delayed at their root in the same way
 set block [ord::get_db_block]
@@ -16,7 +19,7 @@ lassign [[$block findBTerm axi_clk] getFirstPinLocation] - port_x port_y
 estimate_parasitics -placement
 set mean [mean_clock_arrival axi_clk slow]
 set count 0
-while {$mean < 450} {
+while {$mean < 428} {
   insert_buffer -buffer_cell [lindex $delay_cells 0] -net [get_nets axi_clk] \
     -location [list [expr {$port_x / $dbu + 1.0 * $count}] [expr {$port_y / $dbu - 3.0}]] \
     -buffer_name axi_clk_delay_$count -net_name axi_clk_delay_net
@@ -28,7 +31,10 @@ utl::info FLW 920 [format "Added %d axi_clk root buffers, mean register arrival 
 
 # Partitions: a branch of their own from the clk port, ahead of the root delay. It runs down the
 # vertical channel to the crossing of the channels, then along the central channel to a buffer
-# between each pair of facing bank clock pins, and to a buffer halfway to the walker's pin.
+# between each pair of facing bank clock pins, and to a buffer halfway to the walker's pin. Its
+# buffers are SLVT (trial mmu_c1), and its nets, which drive no register, are routed on M6 and M7
+# (flow/mmu/grt.tcl, trial mmu_c2): on mmu_r31 the LVT branch on M4 and M5 gave the partitions' pins
+# 187.2 to 194.5 ps at SS against the plan's 170 ps, on mmu_c2 156.1 to 165.9 ps.
 proc clock_buffer {name cell x y input} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -57,11 +63,11 @@ set port_x [expr {$port_x / $dbu}]
 set port_y [expr {$port_y / $dbu}]
 lassign [dict get $pins u_walker] walker_x walker_y
 
-set trunk [clock_buffer clkbuf_partitions BUFx12f_ASAP7_75t_L $port_x [expr {$port_y - 4.0}] [$block findNet clk]]
-set centre [clock_buffer clkbuf_partitions_centre BUFx12f_ASAP7_75t_L $port_x $centre_y $trunk]
-set west [clock_buffer clkbuf_partitions_west BUFx8_ASAP7_75t_L $west_x $centre_y $centre]
-set east [clock_buffer clkbuf_partitions_east BUFx8_ASAP7_75t_L $east_x $centre_y $centre]
-set walker [clock_buffer clkbuf_partitions_walker BUFx16f_ASAP7_75t_L [expr {($port_x + $walker_x) / 2.0}] $centre_y $centre]
+set trunk [clock_buffer clkbuf_partitions BUFx12f_ASAP7_75t_SL $port_x [expr {$port_y - 4.0}] [$block findNet clk]]
+set centre [clock_buffer clkbuf_partitions_centre BUFx16f_ASAP7_75t_SL $port_x $centre_y $trunk]
+set west [clock_buffer clkbuf_partitions_west BUFx8_ASAP7_75t_SL $west_x $centre_y $centre]
+set east [clock_buffer clkbuf_partitions_east BUFx8_ASAP7_75t_SL $east_x $centre_y $centre]
+set walker [clock_buffer clkbuf_partitions_walker BUFx12f_ASAP7_75t_SL [expr {($port_x + $walker_x) / 2.0}] $centre_y $centre]
 foreach inst {u_bank0 u_bank2} {
   [[$block findInst $inst] findITerm clk] connect $west
 }

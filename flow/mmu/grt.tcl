@@ -12,6 +12,10 @@ set_global_routing_layer_adjustment M5 0.05
 set_global_routing_layer_adjustment M6 0.10
 set_global_routing_layer_adjustment M7 0.0
 
+# Clock nets that drive no register (the partitions' branch, the region trunks and root delays) on
+# the two upper layers, as the tree step's estimate assumes, not on M4 and M5
+set_routing_layers -clock M6-M7
+
 # Nets along the die's top and bottom edges (mmu_edge_nets in the partitions' script) get three
 # times the minimum spacing.
 source flow/mmu/partitions.tcl
