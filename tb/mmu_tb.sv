@@ -2777,23 +2777,26 @@ module mmu_tb;
     ready_check = 1'b0;
   endfunction
 
+  // Each test runs in a fork of its own: the simulator's generated model then has one function a
+  // test, where a case that called the tests directly made one function of them all, whose
+  // compilation was most of a bench build's time.
   task automatic run_test();
     test_start = cycle_now;
     bench_defaults();
     case (test_name)
-      "workload": test_workload();
-      "directed": test_directed();
-      "random": test_random();
-      "resets": test_resets();
-      "axi_sweep": test_axi_sweep();
-      "invalidate": test_invalidate();
-      "stress": test_stress();
-      "ports": test_ports();
-      "walker": test_walker();
-      "bank_state": test_bank_state();
-      "walk_tables": test_walk_tables();
-      "walk_cache_span": test_walk_cache_span();
-      "review": test_review();
+      "workload": fork test_workload(); join
+      "directed": fork test_directed(); join
+      "random": fork test_random(); join
+      "resets": fork test_resets(); join
+      "axi_sweep": fork test_axi_sweep(); join
+      "invalidate": fork test_invalidate(); join
+      "stress": fork test_stress(); join
+      "ports": fork test_ports(); join
+      "walker": fork test_walker(); join
+      "bank_state": fork test_bank_state(); join
+      "walk_tables": fork test_walk_tables(); join
+      "walk_cache_span": fork test_walk_cache_span(); join
+      "review": fork test_review(); join
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     wait_idle();
