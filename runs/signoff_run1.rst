@@ -51,6 +51,14 @@ miss was known, since the walker's views change with its ECO.
 Run at 2d62a0b
 --------------
 
-Started 05:25 from an empty build folder. It was still in the partitions' flows when this record
-was written; it goes on with ``make signoff`` in the next session, and its figures go here and
-into the README.
+Started 05:25 from an empty build folder. It was still in the partitions' flows at the end of
+that stop, and its build folder did not survive: the next stop began on a new machine with the
+build folders empty, so this run has no result.
+
+Run at de88c08
+--------------
+
+de88c08 puts the top clock trials mmu_c1 and mmu_c2 into the flow (SLVT buffers on the
+partitions' branch, the top's roots balanced to 428 ps, the clock nets that drive no register on
+M6 and M7); nothing the partitions read changed since 2d62a0b. Started 06:48 from a clean clone
+and an empty build folder on the new machine.
