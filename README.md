@@ -85,9 +85,11 @@ bench and mutants through `signoff`, the bank's parity and multiple-hit
 proof, takes the bank through global placement with its constraint, macro,
 supply and plan checks, and runs the early sign-off of every level. The long
 steps run side by side. It prints `N passed, N failed`; on a clean clone of
-commit 005dda8 with an empty HOME it gave 8 passed, 0 failed in 32.0 minutes,
-beside make signoff's partition flows and a routing trial of the top
-(ac1bd0f: 8 passed, 0 failed in 28.6 minutes).
+commit 5357305 with an empty HOME and NUM_CORES=4 it gave 8 passed, 0 failed
+in 8.8 minutes, beside make signoff's partition flows (de88c08, before the
+bench's tests each had a fork of their own: 8 passed, 0 failed in 31 minutes,
+21 of them compiling the bench's model; the top's mutant draw gave the same
+verdicts in both, 28 of 30 and 20 of 20 in control logic).
 
 | Command | What it does |
 |---|---|
