@@ -61,4 +61,34 @@ Run at de88c08
 de88c08 puts the top clock trials mmu_c1 and mmu_c2 into the flow (SLVT buffers on the
 partitions' branch, the top's roots balanced to 428 ps, the clock nets that drive no register on
 M6 and M7); nothing the partitions read changed since 2d62a0b. Started 06:48 from a clean clone
-and an empty build folder on the new machine.
+and an empty build folder on the new machine. At 07:20, while both partitions were still in their
+flows, the clone was fast-forwarded to 5357305, whose only changes are the bench's run_test (each
+test in a fork of its own, dc5dd3d) and this record; no step that reads the bench had begun.
+
+- Bank: the flow repeated bank_r13 (1,808 hold buffers in the tree step, 166 at global routing;
+  flow ended 07:38). The first ECO round, which now judges slew at FF as well, found 28 pins over
+  at SS or FF (setup -20.9 ps on the extracted parasitics), sized u_state/place2263 up to BUFx24
+  and split 5 nets behind a buffer; the second found nothing (setup +4.8 ps, hold +7.1 ps).
+  Views at 08:15. Its full sign-off run (``-j 3 --record``, 08:17 to 08:42) said::
+
+    SIGNOFF PASS mmu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  with setup +4.839 ps and hold +5.95 ps, bank_r13's figures.
+- Walker: the flow repeated walker_r9 (2,050 and 153 hold buffers; ended 07:37). The first ECO
+  round inserted three hold buffers (setup +33.2 ps, hold -6.8 ps before it); the second found the
+  16 pins at FF that the run at b53f712 had failed on and sized u_cache/u_upper_row/place1986 from
+  BUFx10 to BUFx16f. Views at 08:49. Its full sign-off run (``-j 5 --record``, 08:49 to 09:07)
+  said::
+
+    SIGNOFF PASS mmu_walker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+  with setup +32.2 ps and hold +7.1 ps. The sign-off runs took 25 and 18 minutes, against about
+  three hours at b53f712, since the bench's model now compiles in about a minute.
+- Tool row walker_rtl_repeat, tried again: two more full runs of the same walker at four jobs,
+  outside the build folder and without --record (``signoff run signoff/mmu_walker.toml -j 4 --out
+  /var/cache/pumlumon/walker_j4``, then ``walker_j4b``), each said SIGNOFF PASS, 29 passed, their
+  rtl checks passing at 1,360 s and 1,160 s; their rtl folders hold the read_slang-written and
+  read_verilog-written readings and no read_slang-optimised one.
+- Top: ``make top-final NUM_CORES=8`` from 08:49. The tree step put the partitions' clock pins at
+  150.2 to 156.8 ps at SS on placement parasitics and balanced each clk region to a mean of 426.5
+  to 428.0 ps, axi_clk to 441.0 ps.
