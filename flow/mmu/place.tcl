@@ -100,6 +100,75 @@ proc scan_port_net {block name} {
   return $net
 }
 
+# Repeaters on a scan input's way to its chain's first flop. The scan inputs lie at the die's
+# south-west corner and a chain's first flop may lie at the far end of the die, so that the net
+# ran up to 440 by 205 um along the die's edges, where no row lies (mmu_edge_nets), and was kept
+# from every repair: at de88c08 three scan inputs reached 1.70 to 1.97 ns at SS against 0.32.
+# The way goes up the west strip to the central channel, along that channel, and, for a flop east
+# of the bank array, along the channel between the banks and the walker; a repeater stands every
+# step um of it, on rows of the top's own.
+proc scan_in_way {block dbu from to} {
+  set lower {}
+  set upper {}
+  set bank_x0 1e12
+  set bank_x1 0
+  foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isBlock] || ![string match u_bank* [$inst getName]]} {
+      continue
+    }
+    set box [$inst getBBox]
+    lappend lower [$box yMax]
+    lappend upper [$box yMin]
+    set bank_x0 [expr {min($bank_x0, [$box xMin])}]
+    set bank_x1 [expr {max($bank_x1, [$box xMax])}]
+  }
+  # the central channel lies between the lower banks' tops and the upper banks' bottoms
+  set tops [lsort -integer $lower]
+  set bottoms [lsort -integer $upper]
+  set channel_y [expr {([lindex $tops 1] + [lindex $bottoms 2]) / 2.0 / $dbu}]
+  set walker [[$block findInst u_walker] getBBox]
+  set east_x [expr {($bank_x1 + [$walker xMin]) / 2.0 / $dbu}]
+  set west_x [expr {$bank_x0 / $dbu}]
+  lassign $from x0 y0
+  lassign $to x1 y1
+  if {$x1 < $west_x} {
+    return [list $from [list $x0 $y1] $to]
+  }
+  if {$x1 <= $bank_x1 / $dbu} {
+    return [list $from [list $x0 $channel_y] [list $x1 $channel_y] $to]
+  }
+  return [list $from [list $x0 $channel_y] [list $east_x $channel_y] [list $east_x $y1] $to]
+}
+
+# points every step um along a way, short of its end
+proc way_points {way step} {
+  set points {}
+  set carried 0.0
+  for {set i 0} {$i < [llength $way] - 1} {incr i} {
+    lassign [lindex $way $i] xa ya
+    lassign [lindex $way [expr {$i + 1}]] xb yb
+    set length [expr {abs($xb - $xa) + abs($yb - $ya)}]
+    set at [expr {$step - $carried}]
+    while {$at < $length} {
+      set f [expr {$at / $length}]
+      lappend points [list [expr {$xa + $f * ($xb - $xa)}] [expr {$ya + $f * ($yb - $ya)}]]
+      set at [expr {$at + $step}]
+    }
+    set carried [expr {$length - ($at - $step)}]
+  }
+  # no repeater within a third of a step of the end
+  if {[llength $points]} {
+    lassign [lindex $points end] xp yp
+    lassign [lindex $way end] xe ye
+    if {abs($xe - $xp) + abs($ye - $yp) < $step / 3.0} {
+      set points [lrange $points 0 end-1]
+    }
+  }
+  return $points
+}
+
+set scan_in_step 60.0
+
 foreach clock {clk axi_clk} {
   set ordered {}
   foreach item [lsort -integer -index 0 [lsort -integer -index 1 [dict get $flops $clock]]] {
@@ -143,6 +212,25 @@ foreach clock {clk axi_clk} {
     lassign [[$block findBTerm "scan_in\[$port\]"] getFirstPinLocation] - x y
     $buffer setLocation $x $y
     $buffer setPlacementStatus PLACED
+
+    # repeaters on the way to the first flop
+    set repeater_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt]
+    lassign [[lindex $members 0] getLocation] fx fy
+    set way [scan_in_way $block $dbu [list [expr {$x / $dbu}] [expr {$y / $dbu}]] [list [expr {$fx / $dbu}] [expr {$fy / $dbu}]]]
+    set count 0
+    foreach point [way_points $way $scan_in_step] {
+      set repeater [odb::dbInst_create $block $repeater_master "scan_in_repeater_${port}_$count"]
+      set net [odb::dbNet_create $block "scan_in_${port}_repeated_$count"]
+      [$repeater findITerm A] connect $previous
+      [$repeater findITerm Y] connect $net
+      $repeater setLocation [expr {round([lindex $point 0] * $dbu)}] [expr {round([lindex $point 1] * $dbu)}]
+      $repeater setPlacementStatus PLACED
+      set previous $net
+      incr count
+    }
+    if {$count} {
+      utl::info FLW 939 "Scan input $port: repeaters $count on [format %.0f [expr {[tcl::mathop::+ {*}[lmap a [lrange $way 0 end-1] b [lrange $way 1 end] {expr {abs([lindex $b 0] - [lindex $a 0]) + abs([lindex $b 1] - [lindex $a 1])}}]]}]] um to its first flop."
+    }
 
     foreach flop $members {
       [$flop findITerm SI] connect $previous
