@@ -89,6 +89,38 @@ test in a fork of its own, dc5dd3d) and this record; no step that reads the benc
   /var/cache/pumlumon/walker_j4``, then ``walker_j4b``), each said SIGNOFF PASS, 29 passed, their
   rtl checks passing at 1,360 s and 1,160 s; their rtl folders hold the read_slang-written and
   read_verilog-written readings and no read_slang-optimised one.
-- Top: ``make top-final NUM_CORES=8`` from 08:49. The tree step put the partitions' clock pins at
-  150.2 to 156.8 ps at SS on placement parasitics and balanced each clk region to a mean of 426.5
-  to 428.0 ps, axi_clk to 441.0 ps.
+- Release runs of both partitions on these databases, beside the top's flow (``signoff run
+  signoff/mmu_bank.toml --release -j 3 --out build/release/mmu_bank``, 10:00 to 10:29, and the
+  walker's at four jobs, 10:00 to 10:18), each said SIGNOFF PASS, 29 passed, the record check
+  comparing every figure with the rows that the full runs had written.
+- Top: ``make top-final NUM_CORES=8`` from 08:49 to 11:01. The tree step put the partitions' clock
+  pins at 150.2 to 156.8 ps at SS on placement parasitics and balanced each clk region to a mean
+  of 426.5 to 428.0 ps, axi_clk to 441.0 ps. Global routing had no overflow (setup +9.0 ps, hold
+  +20.0 ps on its parasitics); its repair's second round stopped at legalisation (DPL-0036 on seven
+  repair buffers, FLW-0932), as the flow allows. Sign-off's timing groups on the routed top
+  (step mmu-check1, 11:06) said::
+
+    fail slew/func/SS: 408 pins over; worst u_axi/req_addr[4]$_DFFE_PP_/SI 1.967 ns (at most 0.32), u_back/u_queue/order_tail[2]$_SDFFE_PN0P_/SI 1.872 ns (at most 0.32)
+    fail setup/func/SS: -0.040126 ns (at least 0), u_walker/wd_id[0] to u_back/lead_bank[0]$_DFFE_PP_/D; 3 of 11357 endpoints miss, by 0.08364 ns in all
+    fail hold/func/FF: -0.00113 ns (at least 0), u_axi/req_wdata[21]$_DFFE_PP_/QN to u_regs/ptcr[53]$_SDFFE_PN0P_/D; 2 of 11353 endpoints miss, by 0.002244 ns in all
+    fail port_skew/func/SS/clk: 0.065544 ns (at most 0.05555), u_inv/count[7]$_SDFFE_PP0P_/CLK at 0.5011, mean 0.4356; 2 of 562 port registers over
+    fail slew/func/TT: 212.2 ps (at most 60), u_back/rx_data[31]$_DFF_P_/CLK; 7 of 5195 pins over
+
+  Most of the 408 slew pins are of the kind that mmu_r20's first check had (404 pins, worst
+  0.84 ns), which the ECO rounds split. The worst three are not: they are scan inputs
+  (scan_in_26, _27 and _28, each a BUFx2 at the die's south-west corner driving its chain's first
+  flop up to 440 by 205 um away, at 1.70 to 1.97 ns). Since 8996bd5 the placement stage's repair
+  leaves every net with a pin near the die's top or bottom edge and a span over 120 um alone, and
+  the scan inputs' buffers stand at the corner, so these nets were never buffered; every later
+  repair and the ECO's split (FLW-0985: left as dont_touch) keep them too, so no ECO round could
+  mend them. The first ECO round was stopped at 11:31, the top's folders and steps were moved
+  aside (/var/cache/pumlumon/full3/top_de88c08), and 2b5243d gives each scan input repeaters on
+  a way through the channels (flow/mmu/place.tcl).
+
+Run at 2b5243d, top again
+-------------------------
+
+The clone was fast-forwarded to 2b5243d at 11:31 and ``make signoff`` started again; the
+partitions' steps stood, since nothing they read changed between de88c08 and 2b5243d (the
+differences are flow/mmu/place.tcl, the bench's run_test, which changed before either
+partition's sign-off run began, and records), so the top's flow began anew from synthesis.
