@@ -106,6 +106,11 @@ test in a fork of its own, dc5dd3d) and this record; no step that reads the benc
     fail port_skew/func/SS/clk: 0.065544 ns (at most 0.05555), u_inv/count[7]$_SDFFE_PP0P_/CLK at 0.5011, mean 0.4356; 2 of 562 port registers over
     fail slew/func/TT: 212.2 ps (at most 60), u_back/rx_data[31]$_DFF_P_/CLK; 7 of 5195 pins over
 
+  On the same sign-off database and SS parasitics (openroad, the top's SDC in func mode, arrival
+  at each partition's clk pin), the partitions' clock pins arrive at 148.8 ps (u_walker), 156.6
+  and 156.7 ps (u_bank1, u_bank3) and 164.4 and 164.7 ps (u_bank0, u_bank2), inside the
+  specification's 170 ps (mmu_r31: 187.2 to 194.5 ps).
+
   Most of the 408 slew pins are of the kind that mmu_r20's first check had (404 pins, worst
   0.84 ns), which the ECO rounds split. The worst three are not: they are scan inputs
   (scan_in_26, _27 and _28, each a BUFx2 at the die's south-west corner driving its chain's first
