@@ -10,9 +10,15 @@ steers requests to the banks, queues misses and sequences invalidations.
 
 <img src="runs/mmu_r31_routing.png" width="640" alt="routed top level mmu_r31: the top's own routing in the west strip, the channels, the back end and the control corner above the walker">
 
-Every level of the design has a **SIGNOFF PASS** from `signoff run
+Every level of the design has had a **SIGNOFF PASS** from `signoff run
 --release` on its database on record: the bank (bank_r13), the walker
-(walker_r9) and the top (mmu_r31). These databases were built by the steps
+(walker_r9) and the top (mmu_r31). Those build folders were on a machine
+that has since been replaced, and `make signoff` is rebuilding every level
+from a clean clone (record of signoff_run1): in its run at de88c08 the bank
+and the walker said **SIGNOFF PASS** in their full runs (28 passed each) and
+in their `--release` runs (29 passed each); the top's first routing showed
+three scan inputs that no repair could reach, fixed in 2b5243d, and the
+top's flow was started again there. These databases were built by the steps
 of `make signoff` run one by one, not by one whole `make signoff`, which has
 not run (`release_runs`). Every level was rebuilt from a clean
 checkout with an empty build folder by the steps of `make signoff`, run one
@@ -133,11 +139,13 @@ limit) has its farther loads moved behind a buffer, and the partitions'
 input pins are held to 320 ps, the largest slew of their views' tables
 (flow/mmu/eco_split.tcl). Two such rounds cleared every slew pin (mmu_r31).
 Left open at the top: the partitions' clock pins, later than the
-specification's 170 ps (187.2 to 194.5 ps on mmu_r31), which needs the top's
+specification's 170 ps on mmu_r31 (187.2 to 194.5 ps), which needs the top's
 own tree moved earlier with them (record of mmu_r30; a first trial,
 mmu_c1, met 170 ps on three of the five pins, and a second, mmu_c2, on all
 five at 156.1 to 165.9 ps, with flat skew at 109.0 ps before any ECO round;
-neither is in the flow yet), the
+both are in the flow since de88c08, whose routed top had the pins at 148.8
+to 164.7 ps before any ECO round, its window and skew after the rounds not
+yet measured), the
 specification's 400 to 500 ps window for every register (1,952 of the top's
 registers arrive after 500 ps on mmu_r31, up to 513.9 ps; `clock_window`),
 and one whole `make signoff` from a clean checkout: its first run
@@ -189,18 +197,21 @@ mmu_r20 in six rounds and the swaps, is the top on record: every one of its
 own sign-off checks passed, its release run says SIGNOFF PASS, and flat
 timing passes. What is open on main:
 
-- the partitions' clock pins over 170 ps (`partition_clock_pins`), and
-  the top's and the walker's registers after the window's 500 ps
-  (`clock_window`: up to 513.9 ps and 507.1 ps on mmu_r31);
+- the partitions' clock pins over 170 ps on mmu_r31 (`partition_clock_pins`;
+  148.8 to 164.7 ps on make signoff's routed top at de88c08 before its ECO
+  rounds), and the top's and the walker's registers after the window's
+  500 ps (`clock_window`: up to 513.9 ps and 507.1 ps on mmu_r31);
 - the walker's rtl check, whose verdict differs between runs on the same
   database (`walker_rtl_repeat`, a tool row: it failed in five full runs at
   four jobs and passed in two at five jobs, in one at four jobs with
-  patience = 2 and alone; no own check stands
+  patience = 2 and alone; on the new machine it passed in three full runs
+  of one walker, one at five jobs and two at four; no own check stands
   in, since comparing the netlist with the RTL is sign-off's; gate
   simulation of the final netlist on the bench passes);
-- no whole `make signoff` run that ended (its steps take longer than a
-  session; `make signoff` now resumes from its stamps, and its first run
-  is recorded in runs/signoff_run1.rst); `signoff run --release` said
+- no whole `make signoff` run that ended (`make signoff` resumes from its
+  stamps; its runs are recorded in runs/signoff_run1.rst: at de88c08 the
+  partitions passed sign-off and release runs in under three hours, and the
+  top was started again at 2b5243d); `signoff run --release` said
   SIGNOFF PASS on the bank, the walker and the top (mmu_r31), each on its
   database on record (`release_runs`);
 - the specification's mismatches with the RTL (`axi_write_first`,
