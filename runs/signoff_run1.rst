@@ -129,3 +129,12 @@ The clone was fast-forwarded to 2b5243d at 11:31 and ``make signoff`` started ag
 partitions' steps stood, since nothing they read changed between de88c08 and 2b5243d (the
 differences are flow/mmu/place.tcl, the bench's run_test, which changed before either
 partition's sign-off run began, and records), so the top's flow began anew from synthesis.
+
+Before the run was started again, the fix was tried on the same synthesis in a folder of its own
+(/var/cache/pumlumon/ttop, six threads, through global routing): the scan inputs took 1 to 10
+repeaters each (107 to 646 um of way), the placement stage's repair left 5 edge nets alone in
+place of 10, added 325 buffers in 141 nets and legalised with no failure, and global routing's
+worst slew estimates (the 18 over 320 ps, up to 493 ps on u_back/u_queue/entry_key[2][30]) hold
+no scan input. The run's own top, at eight threads, placed the same way (the same 325 buffers and
+no legalisation failure) and was in its clock tree step at 12:40.
+
