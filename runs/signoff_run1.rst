@@ -136,5 +136,18 @@ repeaters each (107 to 646 um of way), the placement stage's repair left 5 edge 
 place of 10, added 325 buffers in 141 nets and legalised with no failure, and global routing's
 worst slew estimates (the 18 over 320 ps, up to 493 ps on u_back/u_queue/entry_key[2][30]) hold
 no scan input. The run's own top, at eight threads, placed the same way (the same 325 buffers and
-no legalisation failure) and was in its clock tree step at 12:40.
+no legalisation failure) and was in its clock tree step at 12:40. It was routed at 13:45, and
+sign-off's timing groups (step mmu-check1, 13:56) said::
+
+    fail slew/func/SS: 421 pins over; worst u_back/rx_data[168]$_DFF_P_/D 0.9181 ns (at most 0.32), u_back/_2750_/A 0.8883 ns (at most 0.32)
+    fail setup/func/SS: -0.052071 ns (at least 0), u_walker/wd_id[0] to u_back/lead_bank[0]$_DFFE_PP_/D; 6 of 11357 endpoints miss, by 0.1837 ns in all
+    fail hold/func/FF: -0.011695 ns (at least 0), u_axi/req_wdata[2]$_DFFE_PP_/QN to u_regs/ptcr[34]$_SDFFE_PN0P_/D; 48 of 11353 endpoints miss, by 0.2218 ns in all
+    fail port_skew/func/SS/clk: 0.073316 ns (at most 0.05555), u_inv/wi_size[0]$_DFFE_PP_/CLK at 0.5055, mean 0.4322; 14 of 562 port registers over
+    fail slew/func/TT: 69.487 ps (at most 60), bank_rst_n[2]$_DFF_P_/CLK; 4 of 5195 pins over
+
+No scan input is among the slew pins now; the worst scan pins are chain links (QN to the next
+flop's SI) at up to 0.50 ns, which the ECO's split may touch. The partitions' clock pins arrive
+at 146.1 ps (u_walker) and 152.9 to 154.5 ps (the banks) at SS on the same parasitics. The first
+ECO round began at 13:56; the session's end stops the run there, and ``make signoff`` in the
+clone goes on from that step.
 
