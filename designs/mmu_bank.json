@@ -67,7 +67,8 @@
       "+test=stress +seed=3",
       "+test=ports",
       "+test=walker,walk_cache_span",
-      "+test=bank_state"
+      "+test=bank_state",
+      "+test=hit_credits"
     ]
   },
   "spec": "doc/partitions.rst",

@@ -67,7 +67,8 @@
       "+test=stress +seed=3",
       "+test=ports",
       "+test=walker,walk_cache_span",
-      "+test=walk_tables"
+      "+test=walk_tables",
+      "+test=hit_credits"
     ]
   },
   "spec": "doc/partitions.rst",

@@ -61,9 +61,13 @@ module mmu_front
   logic can0;
   logic can1;
   logic can_both;
-  logic [1:0] freed_q;
-  logic [1:0] returned0;
-  logic [1:0] returned1;
+  logic [1:0] hit_f3;
+  logic [4:0] keep0;
+  logic [4:0] keep1;
+  logic [4:0] keep_sum;
+  logic [5:0] take0;
+  logic [5:0] take1;
+  logic [5:0] take_sum;
   logic [4:0] base0;
   logic [4:0] base1;
   logic [4:0] base_sum;
@@ -157,37 +161,49 @@ module mmu_front
     end
   end
 
-  // miss queue credits, held by each port from issue until its hit reaches
-  // F3 or its miss queue entry is freed
-  assign returned0 = {1'b0, ev_hit[0]} + {1'b0, freed_q[0]};
-  assign returned1 = {1'b0, ev_hit[1]} + {1'b0, freed_q[1]};
-  assign base0 = used0 - {3'd0, returned0};
-  assign base1 = used1 - {3'd0, returned1};
-  assign base_sum = used_sum - {3'd0, returned0} - {3'd0, returned1};
+  // Miss queue credits. A hit returns its credit in the cycle of its F3 merge
+  // (hit_f3), so a lookup that enters F2 in cycle 1 holds it in cycles 1 to 6.
+  // A miss returns it with freed, which is loaded as its queue entry frees.
+  // The hits arrive late from the banks, so the counts are formed without
+  // them and the hits select among the results last.
+  assign keep0 = used0 - {4'd0, freed[0]};
+  assign keep1 = used1 - {4'd0, freed[1]};
+  assign keep_sum = used_sum - {4'd0, freed[0]} - {4'd0, freed[1]};
+  assign base0 = hit_f3[0] ? keep0 - 5'd1 : keep0;
+  assign base1 = hit_f3[1] ? keep1 - 5'd1 : keep1;
+  assign base_sum = keep_sum - {4'd0, hit_f3[0]} - {4'd0, hit_f3[1]};
 
-  // next-cycle issue rights, computed before the grants and selected by them
+  // next-cycle issue rights, computed before the grants and the hits and
+  // selected by them: after this cycle's grant a port may take a credit while
+  // it holds at most PORT_LIMIT, and the ports together while a credit (or two)
+  // is left of TOTAL
+  assign take0 = {1'b0, keep0} + {5'd0, grant[0]};
+  assign take1 = {1'b0, keep1} + {5'd0, grant[1]};
+  assign take_sum = {1'b0, keep_sum} + {5'd0, grant[0]} + {5'd0, grant[1]};
+
   always_comb begin
-    room0 = grant[0] ? (base0 < PORT_LIMIT) : (base0 <= PORT_LIMIT);
-    room1 = grant[1] ? (base1 < PORT_LIMIT) : (base1 <= PORT_LIMIT);
-    case (grant)
+    // a count that a hit would take below zero gives no room, as its five-bit
+    // difference would
+    room0 = hit_f3[0] ? (keep0 != 5'd0) & (take0 <= 6'(PORT_LIMIT) + 6'd1) : (take0 <= 6'(PORT_LIMIT));
+    room1 = hit_f3[1] ? (keep1 != 5'd0) & (take1 <= 6'(PORT_LIMIT) + 6'd1) : (take1 <= 6'(PORT_LIMIT));
+    case (hit_f3)
       2'b00: begin
-        room_one = base_sum <= TOTAL - 5'd1;
-        room_two = base_sum <= TOTAL - 5'd2;
+        room_one = take_sum <= 6'(TOTAL) - 6'd1;
+        room_two = take_sum <= 6'(TOTAL) - 6'd2;
       end
       2'b11: begin
-        room_one = base_sum <= TOTAL - 5'd3;
-        room_two = base_sum <= TOTAL - 5'd4;
+        room_one = (keep_sum > 5'd1) & (take_sum <= 6'(TOTAL) + 6'd1);
+        room_two = (keep_sum > 5'd1) & (take_sum <= 6'(TOTAL));
       end
       default: begin
-        room_one = base_sum <= TOTAL - 5'd2;
-        room_two = base_sum <= TOTAL - 5'd3;
+        room_one = (keep_sum != 5'd0) & (take_sum <= 6'(TOTAL));
+        room_two = (keep_sum != 5'd0) & (take_sum <= 6'(TOTAL) - 6'd1);
       end
     endcase
   end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      freed_q <= 2'd0;
       used0 <= 5'd0;
       used1 <= 5'd0;
       used_sum <= 5'd0;
@@ -195,7 +211,6 @@ module mmu_front
       can1 <= 1'b1;
       can_both <= 1'b1;
     end else begin
-      freed_q <= freed;
       used0 <= base0 + {4'd0, grant[0]};
       used1 <= base1 + {4'd0, grant[1]};
       used_sum <= base_sum + {4'd0, grant[0]} + {4'd0, grant[1]};
@@ -249,6 +264,7 @@ module mmu_front
     .bank_rsp_data(bank_rsp_data),
     .rsp_valid(lk0_rsp_valid),
     .rsp_data(lk0_rsp_data),
+    .hit_now(hit_f3[0]),
     .hit_left(ev_hit[0]),
     .result_left(result_left[0 +: BANKS]),
     .return_busy(return_busy[0])
@@ -265,6 +281,7 @@ module mmu_front
     .bank_rsp_data(bank_rsp_data),
     .rsp_valid(lk1_rsp_valid),
     .rsp_data(lk1_rsp_data),
+    .hit_now(hit_f3[1]),
     .hit_left(ev_hit[1]),
     .result_left(result_left[BANKS +: BANKS]),
     .return_busy(return_busy[1])

@@ -14,6 +14,7 @@ module mmu_front_out
   output logic rsp_valid,
   output logic [RSP_USED-1:0] rsp_data,
 
+  output logic hit_now,
   output logic hit_left,
   output logic [BANKS-1:0] result_left,
   output logic return_busy
@@ -40,6 +41,7 @@ module mmu_front_out
   end
 
   assign hit = hit_select != '0;
+  assign hit_now = hit;
 
   // a waiting walk result leaves in a cycle without a hit, taken in turn
   always_comb begin

@@ -2384,6 +2384,97 @@ module mmu_tb;
     wait_idle();
   endtask
 
+  // load-store port handshakes, sampled as the port monitor samples them
+  int credit_window_left = 0;
+  int credit_window_valid = 0;
+  int credit_window_taken = 0;
+
+  always @(posedge clk) begin
+    if (credit_window_left > 0) begin
+      if (lk_req_valid[1]) credit_window_valid++;
+      if (lk_req_valid[1] && lk_req_ready[1]) credit_window_taken++;
+      credit_window_left--;
+    end
+  end
+
+  task automatic test_hit_credits();
+    bit [63:0] work;
+    bit [19:0] pid;
+    bit [11:0] lpid;
+    bit [39:0] resident_pages [8];
+    bit [31:0] status;
+    item_t item;
+    longint held_from;
+    int next_page;
+    bit streaming;
+    max_cycles = 20000;
+    start_up();
+    work = param(P_WORK_PAGE);
+    pid = page_pid(work);
+    lpid = page_lpid(work);
+
+    // two resident pages in each bank
+    for (int i = 0; i < 8; i++) begin
+      resident_pages[i] = work_epn(40 + i / 4, i % 4);
+      send(1, make_item(resident_pages[i], pid, lpid, ACC_LOAD, 1'b0));
+    end
+    wait_idle();
+
+    // The fetch port's misses wait in the queue with walks off, so the port
+    // keeps the 18 credits that the load-store port's reserve leaves it.
+    reg_write(REG_CONTROL, 32'h2);
+    for (int i = 0; i < 20; i++) send(0, make_item(work_epn(300 + i, i % 4), pid, lpid, ACC_FETCH, 1'b0));
+    held_from = cycle_now;
+    repeat (40) @(posedge clk);
+    reg_read(REG_STATUS, status);
+    if (outstanding[0] != 20 || port_queue[0].size() != 0)
+      fail($sformatf("fetch port took %0d of 20 lookups with walks off", outstanding[0]));
+    if (status[12:8] != 5'd18)
+      fail($sformatf("STATUS shows %0d miss queue entries, the fetch port may hold 18 credits", status[12:8]));
+    while (cycle_now - held_from < 80) @(posedge clk);
+
+    // hits of the load-store port in every cycle, in bank order
+    streaming = 1'b1;
+    next_page = 0;
+    fork
+      begin
+        while (streaming) begin
+          while (port_queue[1].size() < 3) begin
+            item = make_item(resident_pages[next_page % 8], pid, lpid, ACC_LOAD, 1'b0);
+            item.expect_hit = 1'b1;
+            item.ordered = 1'b1;
+            if (!try_send(1, item)) break;
+            next_page++;
+          end
+          @(posedge clk);
+        end
+      end
+      begin
+        while (!lk_req_valid[1]) @(posedge clk);
+        credit_window_valid = 0;
+        credit_window_taken = 0;
+        credit_window_left = 140;
+        while (credit_window_left > 0) @(posedge clk);
+        streaming = 1'b0;
+      end
+    join
+    $display("cycle %0d: load-store port took %0d hits in 140 cycles of valid beside 18 held credits", cycle_now,
+             credit_window_taken);
+    if (credit_window_valid != 140) fail($sformatf("bench: load-store valid high in %0d of 140 cycles", credit_window_valid));
+    if (credit_window_taken < 138)
+      fail($sformatf("load-store port took %0d hits in 140 cycles, six credits allow one a cycle", credit_window_taken));
+
+    // the fetch port's misses stay outstanding until walks resume
+    held_from = cycle_now;
+    while (outstanding[1] + port_queue[1].size() > 0 && cycle_now - held_from < 1000) @(posedge clk);
+    if (outstanding[1] + port_queue[1].size() > 0) fail("load-store hits not all answered");
+    if (outstanding[0] != 20) fail("fetch port misses answered with walks off");
+
+    // walks back on, so the misses complete
+    reg_write(REG_CONTROL, 32'h3);
+    wait_idle();
+  endtask
+
 
   //
   // page tables of the walker test, above 64 GB
@@ -2792,6 +2883,7 @@ module mmu_tb;
       "invalidate": fork test_invalidate(); join
       "stress": fork test_stress(); join
       "ports": fork test_ports(); join
+      "hit_credits": fork test_hit_credits(); join
       "walker": fork test_walker(); join
       "bank_state": fork test_bank_state(); join
       "walk_tables": fork test_walk_tables(); join
