@@ -20,18 +20,20 @@ model-test:
 # every bench run on the rtl, outside sign-off
 bench:
 	@mkdir -p $(BUILD)/bench
-	verilator --binary --timing -j $(NUM_CORES) -Wno-fatal --top-module mmu_tb -Irtl \
+	verilator --binary --timing -j $(NUM_CORES) -Wno-fatal --top-module mmu_tb -Irtl -Itb \
 	  rtl/mmu_pkg.sv $(RTL_REST) tb/models/*.sv $(TB_FILES) -o mmu_tb --Mdir $(BUILD)/bench/obj >$(BUILD)/bench/build.log
 	@python3 -c "import json; [print(p) for p in json.load(open('designs/mmu.json'))['bench']['plusargs']]" | \
-	while read -r args; do \
+	{ status=0; while read -r args; do \
 	  name=$$(echo $$args | tr -d '+' | tr ' =' ',='); \
 	  $(BUILD)/bench/obj/mmu_tb $$args +period_ns=1.111 >$(BUILD)/bench/$$name.log 2>&1; \
-	  echo "$$name: $$(tail -n 1 $(BUILD)/bench/$$name.log)"; \
-	done
+	  verdict=$$(grep -h '^BENCH' $(BUILD)/bench/$$name.log | tail -n 1); \
+	  echo "$$name: $${verdict:-no verdict}"; \
+	  [ "$$verdict" = "BENCH PASS" ] || status=1; \
+	done; exit $$status; }
 
-# lock, design, bench and mutants; an open item on the pending list passes
+# lock, design, bench, coverage and mutants; an open item on the pending list passes
 ci-function:
-	signoff run signoff/mmu.toml --only lock,design,bench,mutants --out $(CI_OUT)/mmu_function
+	signoff run signoff/mmu.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mmu_function
 
 ci-bank-place: bank-ci
 
