@@ -30,7 +30,8 @@ handoff_libs_mmu = $(MMU_BANK_VIEWS)/mmu_bank_$(1).lib $(MMU_WALKER_VIEWS)/mmu_w
 # the files of one level
 handoff_names = $(1).gds $(1).lef $(1).v $(foreach corner,$(HANDOFF_CORNERS),$(1)_$(corner).lib $(1)_$(corner).spef) \
 	$(foreach mode,$(HANDOFF_MODES),$(1)_$(mode).sdc)
-HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level)/,$(call handoff_names,$(level))))
+HANDOFF_FILES = $(foreach level,$(HANDOFF_LEVELS),$(addprefix $(HANDOFF_DIR)/$(level)/,$(call handoff_names,$(level)))) \
+	$(foreach corner,$(HANDOFF_CORNERS),$(call handoff_top_lib,$(corner),shift))
 
 # openroad sessions through the flow's own make, with its work and logs kept in the hand-off folder
 handoff_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
@@ -62,19 +63,21 @@ $(HANDOFF_DIR)/$(1)/$(1)_$(2).sdc: $(call handoff_odb,$(1)) $(call handoff_spef,
 	$$(call handoff_run,$(1),handoff_sdc.tcl,$(1)_sdc_$(2))
 endef
 
-# the top's Liberty of one corner; the slow session writes the abstract as well
+# the top's Liberty of one corner and mode (mmu_ss.lib, mmu_shift_ss.lib); the slow functional
+# session writes the abstract as well
+handoff_top_lib = $(HANDOFF_DIR)/mmu/mmu_$(if $(filter func,$(2)),,$(2)_)$(1).lib
 define handoff_top_view
-handoff_top_$(1) = $(HANDOFF_DIR)/mmu/mmu_$(1).lib $(if $(filter ss,$(1)),$(HANDOFF_DIR)/mmu/mmu.lef)
-HANDOFF_NEEDS += $$(foreach file,$$(handoff_top_$(1)),$$(foreach input,$(call handoff_odb,mmu) $(call handoff_spef,mmu,$(1)) $(call handoff_libs_mmu,$(1)),$$(file):$$(input)))
-$$(handoff_top_$(1)): HANDOFF_OUTPUTS = $$(handoff_top_$(1))
-$$(handoff_top_$(1)): HANDOFF_ENV = HANDOFF_DESIGN=mmu HANDOFF_CORNER=$(1) HANDOFF_ODB=$(abspath $(call handoff_odb,mmu)) \
+handoff_top_$(1)_$(2) = $(call handoff_top_lib,$(1),$(2)) $(if $(filter ss-func,$(1)-$(2)),$(HANDOFF_DIR)/mmu/mmu.lef)
+HANDOFF_NEEDS += $$(foreach file,$$(handoff_top_$(1)_$(2)),$$(foreach input,$(call handoff_odb,mmu) $(call handoff_spef,mmu,$(1)) $(call handoff_libs_mmu,$(1)),$$(file):$$(input)))
+$$(handoff_top_$(1)_$(2)): HANDOFF_OUTPUTS = $$(handoff_top_$(1)_$(2))
+$$(handoff_top_$(1)_$(2)): HANDOFF_ENV = HANDOFF_DESIGN=mmu HANDOFF_CORNER=$(1) HANDOFF_MODE=$(2) HANDOFF_ODB=$(abspath $(call handoff_odb,mmu)) \
 	HANDOFF_SPEF=$(abspath $(call handoff_spef,mmu,$(1))) HANDOFF_LIBS="$(abspath $(call handoff_libs_mmu,$(1)))" \
 	HANDOFF_SDC=$(CURDIR)/constraints/mmu.sdc HANDOFF_WORK=$(abspath $(HANDOFF_WORK)/mmu) \
-	HANDOFF_LIB=$(abspath $(HANDOFF_DIR)/mmu/mmu_$(1).lib) $(if $(filter ss,$(1)),HANDOFF_LEF=$(abspath $(HANDOFF_DIR)/mmu/mmu.lef))
-$$(handoff_top_$(1)) &: $(call handoff_odb,mmu) $(call handoff_spef,mmu,$(1)) $(call handoff_libs_mmu,$(1)) \
+	HANDOFF_LIB=$(abspath $(call handoff_top_lib,$(1),$(2))) $(if $(filter ss-func,$(1)-$(2)),HANDOFF_LEF=$(abspath $(HANDOFF_DIR)/mmu/mmu.lef))
+$$(handoff_top_$(1)_$(2)) &: $(call handoff_odb,mmu) $(call handoff_spef,mmu,$(1)) $(call handoff_libs_mmu,$(1)) \
 		constraints/mmu.sdc flow/common/handoff_views.tcl flow/common/view_arcs.tcl
 	@mkdir -p $$(@D) $(HANDOFF_LOGS)
-	$$(call handoff_run,mmu,handoff_views.tcl,mmu_views_$(1))
+	$$(call handoff_run,mmu,handoff_views.tcl,mmu_views_$(2)_$(1))
 endef
 
 # partitions: the views of the top's closure
@@ -85,7 +88,7 @@ $(foreach level,$(HANDOFF_PARTITIONS),\
 # top: the final layout and netlist, and its own views
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/mmu/mmu.gds,$(call handoff_results,mmu)/6_final.gds))
 $(eval $(call handoff_copy,$(HANDOFF_DIR)/mmu/mmu.v,$(call handoff_results,mmu)/6_final.v))
-$(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_top_view,$(corner))))
+$(foreach corner,$(HANDOFF_CORNERS),$(foreach mode,$(HANDOFF_MODES),$(eval $(call handoff_top_view,$(corner),$(mode)))))
 
 # every level: sign-off's parasitics and the constraints of each mode
 $(foreach level,$(HANDOFF_LEVELS),$(foreach corner,$(HANDOFF_CORNERS),\

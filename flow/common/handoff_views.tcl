@@ -1,11 +1,15 @@
-# Liberty view of a finished level at one corner (HANDOFF_CORNER ss, tt or ff), and its abstract
-# when HANDOFF_LEF is given. Each corner needs a session of its own, since with several corners
-# loaded the fast view gets the slow corner's clock-to-output arcs.
+# Liberty view of a finished level at one corner (HANDOFF_CORNER ss, tt or ff) in one mode
+# (HANDOFF_MODE func or shift), and its abstract when HANDOFF_LEF is given. Each corner needs a
+# session of its own, since with several corners loaded the fast view gets the slow corner's
+# clock-to-output arcs. The functional view has no arcs on the scan inputs and outputs, which its
+# constraints leave untimed, so scan shift is timed with the shift view.
 source $::env(PLATFORM_TCL)
 source [file join [file dirname [info script]] view_arcs.tcl]
 set design $::env(HANDOFF_DESIGN)
 set corner $::env(HANDOFF_CORNER)
 set lef [expr {[info exists ::env(HANDOFF_LEF)] ? $::env(HANDOFF_LEF) : ""}]
+set mode [expr {[info exists ::env(HANDOFF_MODE)] ? $::env(HANDOFF_MODE) : "func"}]
+set library [expr {$mode eq "func" ? "${design}_$corner" : "${design}_${mode}_$corner"}]
 
 # libraries of the one corner
 set lib_files [dict get {ss WC_NLDM_LIB_FILES tt TC_NLDM_LIB_FILES ff BC_NLDM_LIB_FILES} $corner]
@@ -14,11 +18,11 @@ foreach lib [concat $::env($lib_files) $::env(HANDOFF_LIBS)] {
 }
 read_db $::env(HANDOFF_ODB)
 
-# the functional constraints without the boundary drivers and port delays
+# the mode's constraints without the boundary drivers and port delays
 file mkdir $::env(HANDOFF_WORK)
-set view_sdc $::env(HANDOFF_WORK)/${design}_views_$corner.sdc
+set view_sdc $::env(HANDOFF_WORK)/${library}_views.sdc
 write_view_sdc $::env(HANDOFF_SDC) $view_sdc
-set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
 source $view_sdc
 set_propagated_clock [all_clocks]
@@ -38,7 +42,7 @@ set clock_ports [delete_from_list [all_inputs] $data_inputs]
 set slews {5 10 20 40 80 160 320}
 set_input_transition [lindex $slews 0] $clock_ports
 set model $::env(HANDOFF_LIB)
-write_timing_model -library_name ${design}_$corner -cell_name $design $model
+write_timing_model -library_name $library -cell_name $design $model
 
 # Each port is timed against the clock of its arcs in the model (axi_clk for the register port).
 # A port that the model leaves without arcs, such as a scan port in the functional mode, keeps
