@@ -32,7 +32,7 @@ Architecture review
      - bench runs resets, both seeds (core resets in mid-traffic with an invalidation in flight and responses that no request owns)
    * - The AXI4-Lite port accepted transfers while the register file was in reset.
      - serious
-     - The readies stay low while the core is in reset, and only a transfer accepted before it began gets SLVERR.
+     - The readies stay low while the core is in reset, and a transfer that the slave has not answered when it sees the reset gets SLVERR.
      - bench runs axi_sweep (each reset in each cycle of a register write and read) and resets
    * - A stream of address invalidations from another partition restarted every walk, for about 20,000 cycles.
      - serious
@@ -112,7 +112,7 @@ Second review
      - every run's residency check, bench run bank_state
    * - A background read of ``CONTROL`` was reported wrong when its response and that of a write to ``CONTROL`` ended in one cycle, because the bench recorded the write only once it saw the write's response.
      - bench fault
-     - A read may show the value before or after a write that is in flight while it runs.
+     - The bench accepts the value from before or after a write whose response had not been seen when the read was issued.
      - bench run random with seed 6
    * - A cleared way could come back valid after the bank's last fill into its set.
      - serious

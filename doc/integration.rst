@@ -689,10 +689,11 @@ cycles. The lookup and invalidation readies are low from the third ``clk``
 edge after ``rst_n`` is asserted, and high again from the fourth edge after
 it is released, so the fifth edge can take the first transfer (each one
 edge later when the change falls inside the synchronizer's setup window).
-Transfers taken in the first edges of a reset are dropped without a
-response. An AXI reset alone leaves translation running with its
-configuration. In shift mode ``test_mode`` takes both resets straight from
-their pins.
+Lookups and invalidations taken in the first edges of a core reset are
+dropped without a response, and the response of an AXI transfer at a core
+reset is given in :doc:`Interface <interface>`, section Resets. An AXI reset
+alone leaves translation running with its configuration. In shift mode
+``test_mode`` takes both resets straight from their pins.
 
 Each partition takes its ``rst_n`` from a flop of its own in the top, which
 stands 1.9 to 2.4 um outside the partition's ``rst_n`` pin. The flop's
@@ -760,8 +761,9 @@ The first-level TLBs must take a lookup response in any cycle, since
 responses have no ready. After ``inv_done`` no response carries a
 translation that the invalidation covers, so an invalidation of the
 first-level TLBs that follows ``inv_done`` leaves no stale entry behind.
-Software that changes a page-table entry in place must invalidate it with
-at least the page's size, and a change of ``PTCR`` must be followed by an
+Software that changes a page-table entry in place must then send the
+invalidation that :doc:`Interface <interface>`, section Invalidation, gives
+for that kind of entry, and a change of ``PTCR`` must be followed by an
 all-invalidation.
 
 Views

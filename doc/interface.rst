@@ -240,8 +240,9 @@ bits 4:0. An ``lpid`` of 2\ :sup:`pats` or more, or a ``pid`` of
 The walk starts with 52 untranslated bits. At each level with table base
 ``base`` and size ``n``, the index is the next ``n`` effective-address bits
 below those already used, and the entry is at ``base * 256 | index * 8``.
-A level is malformed, and gives no translation, when ``n`` is zero or leaves
-fewer than 12 untranslated bits. At most four levels are read.
+A level is malformed, and gives no translation without a read, when ``n``
+is zero or leaves fewer than 12 untranslated bits. At most four levels are
+read.
 
 .. list-table:: Directory and leaf entries
    :header-rows: 1
@@ -271,7 +272,9 @@ fewer than 12 untranslated bits. At most four levels are read.
      - ``nls``, next-level size
      - bits 3:0 ``perm``
 
-An entry with ``valid`` clear gives no translation, and so does a directory
+Walks ignore the bits of ``PTCR`` and of the entries that this section does
+not name, although ``PTCR_LO`` and ``PTCR_HI`` keep every bit written. An
+entry with ``valid`` clear gives no translation, and so does a directory
 entry at the fourth level. A leaf's page size is 2 to the power of the
 untranslated bits left, and must be 4 KB, 64 KB, 2 MB or 1 GB, otherwise it
 gives no translation. The bits of ``rpn`` below the page size are ignored,
@@ -290,11 +293,12 @@ L2 port
 -------
 
 ``l2_rsp_ready`` is high in every cycle in which the block is out of reset,
-whatever ``l2_req_ready`` does. A response whose ``l2_rsp_id`` has no request
-outstanding is accepted and dropped. While ``rst_n`` is asserted, the L2 side
-must abandon every request of this block, so that no response to a request
-made before a core reset arrives after it. The L2 side may answer requests in
-any order.
+whatever ``l2_req_ready`` does. A request is outstanding from the edge after
+its handshake until its response is taken. A response whose ``l2_rsp_id`` has
+no request outstanding is accepted and dropped. While ``rst_n`` is asserted,
+the L2 side must abandon every request of this block, so that no response to
+a request made before a core reset arrives after it. The L2 side may answer
+requests in any order.
 
 Invalidation
 ------------
@@ -329,15 +333,19 @@ the addresses in the range of ``size`` bytes that holds ``epn``, aligned to
 its size. A translation of a larger page is covered only for the addresses in
 that range. A process invalidation covers the translations of ``lpid`` and
 ``pid``, a partition invalidation those of ``lpid``, and an all-invalidation
-every translation. Each also removes what the block keeps of the page-table
-entries above those translations, and an address invalidation removes every
-such entry whose range overlaps its own. Software that changes a page-table
-entry in place must invalidate it with at least the page's size.
+every translation. Each also removes the walk-cache entries above those
+translations. For an address invalidation these are the walk-cache entries
+of its IDs whose range overlaps its own. Cached partition- and process-table
+entries are removed by process, partition and all-invalidations, and not by
+address invalidations, so software sends one of those kinds after changing
+such an entry. Software that changes a directory or leaf entry in place must
+invalidate it with at least the page's size.
 
-One invalidation is accepted at a time, and ``inv_ready`` stays low from its
-acceptance to its ``inv_done``. After ``inv_done`` it stays low while a walk
-that an invalidation restarted has not finished, so a stream of
-invalidations cannot restart one walk twice.
+One invalidation is accepted at a time. ``inv_ready`` is low from the
+acceptance until the cycle of its ``inv_done``, in which it can already be
+high. After ``inv_done`` it stays low while a walk that an invalidation
+restarted has not finished, so a stream of invalidations cannot restart one
+walk twice.
 
 No response seen after the cycle of ``inv_done`` carries a translation that
 the invalidation covers, unless it was read from the page tables after the
@@ -348,10 +356,15 @@ carry the old or the new translation.
 Registers
 ---------
 
-Registers are 32 bits wide at 4-byte aligned addresses. ``wstrb`` selects
-the bytes written. A read or write of an address not listed gets the SLVERR
+Registers are 32 bits wide at 4-byte aligned addresses, and address bits 1:0
+are ignored. ``wstrb`` selects the bytes written. Bits not listed read as
+zero and ignore writes. A write to a read-only register gets OKAY and
+changes nothing. A read or write of an address not listed gets the SLVERR
 response, and a read returns zero with it. Counters are cleared by the core
-reset and by writing any value to them, and stop at their maximum.
+reset and by any write, whatever its data and strobes, and stop at their
+maximum. A read and a write held together are served in turn, so a read
+issued before a write's response can return the value from before that
+write.
 
 .. list-table::
    :header-rows: 1
@@ -385,7 +398,7 @@ reset and by writing any value to them, and stop at their maximum.
      - ``STATUS``
      - RO
      - 0
-     - 0 invalidation busy, 1 a walk is in flight, 12:8 miss queue entries in use
+     - 0 invalidation busy, 1 a walk is open, 12:8 miss queue entries in use
    * - 0x014
      - ``ERR_STATUS``
      - RW1C
@@ -425,12 +438,12 @@ reset and by writing any value to them, and stop at their maximum.
      - ``CNT_WALK``
      - RW
      - 0
-     - walks started
+     - walks started, not counting restarts after an invalidation
    * - 0x034
      - ``CNT_FAULT``
      - RW
      - 0
-     - walks that ended with a status other than translated
+     - walks that ended with a status other than translated, not counting a result that an invalidation discarded by restarting the walk
    * - 0x038
      - ``CNT_CAS``
      - RW
@@ -442,10 +455,23 @@ reset and by writing any value to them, and stop at their maximum.
      - 0
      - invalidations completed
 
-The error address registers keep the first error while any bit of
-``ERR_STATUS`` is set. A write to ``PTCR_LO`` or ``PTCR_HI`` takes effect for
-partition-table reads issued after its write response, and clears the
-process-table cache. Walks in flight are not restarted, so a change of
+``STATUS`` bit 1 is high while a walk is open. A walk opens when a miss that
+can join no open walk asks for one, and it stays open until its result is
+taken, also while ``CONTROL`` bit 0 holds it back. A miss that would open a
+walk while the bit is clear opens none until the bit is set again, and until
+then only bits 12:8 count it.
+
+``ERR_STATUS`` bit 2 is set when a walk ends with the machine check status,
+before any of its responses is seen. An L2 error is not recorded when an
+invalidation restarts the walk that saw it. The error address registers
+keep the first error while any bit of ``ERR_STATUS`` is set. For an L2 error
+they hold the ``epn`` of the walk's first miss. When errors are recorded in
+the same cycle, they take the page of a lookup's error before that of a
+walk, and of the lower-numbered bank first.
+
+A write to ``PTCR_LO`` or ``PTCR_HI`` takes effect for walks that start after
+its write response. A write that changes ``PTCR`` bits 55:12 or 4:0 clears
+the process-table cache. Walks in flight are not restarted, so a change of
 ``PTCR`` must be followed by an all-invalidation.
 
 Resets
@@ -457,9 +483,9 @@ falls and rises, and what each reset clears are given in :doc:`spec`,
 section Resets. No port takes a transfer while the logic behind it is in
 reset. A lookup or invalidation taken in the first edges of a core reset,
 before the reset reaches the logic, is dropped without a response. While the
-core is in reset the AXI4-Lite readies stay low, and a transfer accepted
-before the core reset began that has not been answered completes with
-SLVERR (a read returns zero with it). A write counts as accepted at its
-first handshake, so a write whose address or data was taken before the core
-reset began completes with SLVERR and has no effect, even when its other
-handshake follows the reset.
+core is in reset the AXI4-Lite readies stay low. An AXI transfer that the
+slave has not answered before the first ``axi_clk`` edge after edge 2 of the
+core reset timing in :doc:`spec` completes with SLVERR (a read returns zero
+with it) and has no effect after the reset, and one answered earlier keeps
+its response. A write counts as taken at its first handshake, so a write
+whose other handshake follows the reset completes in the same way.

@@ -284,9 +284,10 @@ Miss queue and entry credits
 
 Misses leave each bank on ``miss_*`` with the whole request and enter a
 24-entry miss queue in the control corner. A miss joins an outstanding walk
-when its page, process ID, partition ID, access type and privilege all
-match that walk's first miss, because the walk's permission check and its R
-and C update depend on all of them. A walk is open for joining from the
+when its page, process ID, partition ID, access type as coded and privilege
+all match that walk's first miss, because the walk's permission check and
+its R and C update depend on all of them. A miss of access type 3 therefore
+does not join a walk of type 0. A walk is open for joining from the
 allocation of its first miss until the back end takes its result. A miss
 that matches a walk whose result has been taken starts a walk of its own.
 Any other miss starts its own walk. The back end offers one walk request at
@@ -342,21 +343,29 @@ keeps it in its own registers, so a response never waits on
 ``l2_req_ready``.
 
 A walk first looks up the process-table cache (``PTC_ENTRIES`` entries in
-flops, keyed by partition and process ID, replaced in turn). On a miss it
-reads the partition-table entry at the base in ``PTCR`` and then the
-process-table entry, and installs the root base and size. It then probes the
-walk cache once. The walk cache holds 256 entries in two
-``fakeram7_64x256``, each row holding two 128-bit entries, so each macro has
-64 sets of two ways. Both macros are read in the same cycle at different
-addresses. One holds entries that point to leaf tables, indexed by the
-effective-address bits just above the largest leaf-table span, and the other
-holds entries of the upper levels, indexed by the bits above the level-1
-span. An entry holds the partition and process ID, the effective-address
-prefix and its length (level sizes vary by tree), and the next-level base
-and size. The deepest matching entry lets the walk skip the levels above
-it. Valid bits (256) and one replacement bit for each set and macro (128)
-are flops. The macros have no write mask, so an install reads its row just
-before writing it.
+flops, keyed by partition and process ID). On a miss it reads the
+partition-table entry at the base in ``PTCR`` and then the process-table
+entry, and installs the root base and size in the lowest invalid entry, else
+in the entries in turn. The walk then probes the walk cache once. The walk
+cache holds 256 entries in two ``fakeram7_64x256``, each row holding two
+128-bit entries, so each macro has 64 sets of two ways. Both macros are read
+in the same cycle at different addresses. One holds entries that point to
+leaf tables, indexed by the effective-address bits just above the largest
+leaf-table span, and the other holds entries of the upper levels, indexed by
+the bits above the level-1 span. An entry holds the partition and process
+ID, the effective-address prefix and its length (level sizes vary by tree),
+and the next-level base and size. The deepest matching entry lets the walk
+skip the levels above it. Valid bits (256) and one replacement bit for each
+set and macro (128) are flops. The macros have no write mask, so an install
+reads its row just before writing it.
+
+Directory entries whose range leaves 1 to 9 page-number bits untranslated
+are cached in the leaf macro, and those that leave 10 to 18 in the upper
+macro. Entries of a larger range are not cached. A walk installs each such
+entry that it reads and follows to the next level, unless the previous
+install still waits or the walk cache is still clearing its rows after a
+core reset (64 cycles). An invalidation that the walker takes drops an
+install that still waits.
 
 At each level the next request is formed in one cycle, from the response
 flop to the request flop: the shift of the effective address by the
@@ -377,10 +386,10 @@ and sends the result to the back end.
 Invalidation
 ------------
 
-The sequencer in the control corner accepts one invalidation at a time.
-``inv_ready`` is low from an acceptance until its ``inv_done``, and also
-while ``wi_hold`` is high. On acceptance the sequencer sends the
-invalidation to the walker and places the bank commands.
+The sequencer in the control corner accepts one invalidation at a time. It
+drives ``inv_ready`` as :doc:`interface` states, and holds it low while
+``wi_hold`` is high. On acceptance the sequencer sends the invalidation to
+the walker and places the bank commands.
 
 The walker captures ``wi_valid`` and its own ``wi_ready`` in boundary flops
 and takes the invalidation one edge after their handshake, at edge W+1 for a
@@ -456,16 +465,21 @@ Registers and the AXI exchange
 ------------------------------
 
 The AXI4-Lite slave runs on ``axi_clk`` in the control corner, and the
-register file of :doc:`interface` runs on ``clk``. The slave takes one
-transfer at a time. A write needs both its address and its data, and the
-slave raises ``awready`` and ``wready`` together once both valids are seen.
-When a write and a read wait together, the write goes first. The readies are
-flops.
+register file of :doc:`interface` runs on ``clk``. The slave holds one write
+address, one write data and one read address. Each ready is a flop and is
+high while its place is empty, so a write's address and data can be taken in
+different cycles, and a read can be taken while a write is unanswered. The
+slave performs one register access at a time, and starts a transfer's access
+only once the response of the previous transfer of its kind has been taken.
+When a whole write and a read are both held, the slave serves them in turn.
+The read goes first when the last access was a write, and the write goes
+first when it was a read or when the slave has just left an AXI reset.
 
 A transfer crosses to ``clk`` as a request held until it is answered.
 
 #. The slave sets its request flops (address, write, data, strobes) at the
-   ``axi_clk`` edge of the handshake.
+   first ``axi_clk`` edge after it holds the whole transfer (both
+   handshakes of a write) with no access in progress.
 #. The register file performs the access at the first ``clk`` edge at which
    it sees the request with its acknowledge low, captures any read data and
    sets its acknowledge.
@@ -473,11 +487,14 @@ A transfer crosses to ``clk`` as a request held until it is answered.
    raises ``bvalid`` or ``rvalid``.
 #. The register file clears its acknowledge when it sees the request low.
 
-A transfer takes three ``axi_clk`` cycles from one handshake to the next. The
-walker keeps a registered copy of ``PTCR`` and clears the process-table
+With nothing else waiting, ``bvalid`` or ``rvalid`` therefore rises at the
+second ``axi_clk`` edge after the transfer's last handshake. A master that
+takes each response at once can make a transfer of one kind every three
+``axi_clk`` cycles.
+
+The walker keeps a registered copy of ``PTCR`` and clears the process-table
 cache two edges after a write changes bits 55:12 or 4:0, before any walk
-that starts after the write response. A write that changes only other bits
-leaves the cache as it is.
+that starts after the write response.
 
 Resets
 ------
@@ -583,9 +600,8 @@ The testbench must observe the following.
   when the synchronizer misses the first edge.
 * A lookup accepted before the core reset takes effect gets its response
   before the top enters reset or none at all.
-* An AXI transfer accepted before the core reset began and not yet answered
-  completes with SLVERR, and a read returns zero with it. A write counts as
-  accepted at the first of its address and data handshakes.
+* An AXI transfer that meets a core reset completes as :doc:`interface`,
+  section Resets, states.
 * The L2 side abandons every request of the block while ``rst_n`` is
   asserted. A response whose ``l2_rsp_id`` has no walk outstanding is
   accepted and dropped.

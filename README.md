@@ -184,9 +184,8 @@ top of mmu_r18, the best routed databases on record. What is open:
   passing second one (`mmu:levels`);
 - no whole `make signoff` run, and no `signoff run --release` run to its end
   at any level (`release_runs`);
-- the specification's mismatches with the RTL (`axi_write_first`,
-  `walk_cache_state`, `walk_start_sweep`) and the bank's test pin side
-  (`bank_test_pins`).
+- the specification's mismatches with the RTL (`walk_cache_state`,
+  `walk_start_sweep`) and the bank's test pin side (`bank_test_pins`).
 
 ## After release 1.0
 
@@ -214,6 +213,5 @@ timing passes. What is open on main:
   top was started again at 2b5243d); `signoff run --release` said
   SIGNOFF PASS on the bank, the walker and the top (mmu_r31), each on its
   database on record (`release_runs`);
-- the specification's mismatches with the RTL (`axi_write_first`,
-  `walk_cache_state`, `walk_start_sweep`) and the bank's test pin side
-  (`bank_test_pins`).
+- the specification's mismatches with the RTL (`walk_cache_state`,
+  `walk_start_sweep`) and the bank's test pin side (`bank_test_pins`).
