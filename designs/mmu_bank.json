@@ -65,10 +65,9 @@
       "+test=resets +seed=5 +verilator+rand+reset+2",
       "+test=invalidate,review",
       "+test=stress +seed=3",
-      "+test=ports",
+      "+test=ports,hit_credits",
       "+test=walker,walk_cache_span",
-      "+test=bank_state",
-      "+test=hit_credits"
+      "+test=bank_state"
     ]
   },
   "spec": "doc/partitions.rst",

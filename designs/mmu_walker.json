@@ -65,10 +65,9 @@
       "+test=resets +seed=5 +verilator+rand+reset+2",
       "+test=invalidate,review",
       "+test=stress +seed=3",
-      "+test=ports",
+      "+test=ports,hit_credits",
       "+test=walker,walk_cache_span",
-      "+test=walk_tables",
-      "+test=hit_credits"
+      "+test=walk_tables"
     ]
   },
   "spec": "doc/partitions.rst",
