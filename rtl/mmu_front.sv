@@ -68,9 +68,6 @@ module mmu_front
   logic [5:0] take0;
   logic [5:0] take1;
   logic [5:0] take_sum;
-  logic [4:0] base0;
-  logic [4:0] base1;
-  logic [4:0] base_sum;
   logic room0;
   logic room1;
   logic room_one;
@@ -169,9 +166,6 @@ module mmu_front
   assign keep0 = used0 - {4'd0, freed[0]};
   assign keep1 = used1 - {4'd0, freed[1]};
   assign keep_sum = used_sum - {4'd0, freed[0]} - {4'd0, freed[1]};
-  assign base0 = hit_f3[0] ? keep0 - 5'd1 : keep0;
-  assign base1 = hit_f3[1] ? keep1 - 5'd1 : keep1;
-  assign base_sum = keep_sum - {4'd0, hit_f3[0]} - {4'd0, hit_f3[1]};
 
   // next-cycle issue rights, computed before the grants and the hits and
   // selected by them: after this cycle's grant a port may take a credit while
@@ -211,9 +205,13 @@ module mmu_front
       can1 <= 1'b1;
       can_both <= 1'b1;
     end else begin
-      used0 <= base0 + {4'd0, grant[0]};
-      used1 <= base1 + {4'd0, grant[1]};
-      used_sum <= base_sum + {4'd0, grant[0]} + {4'd0, grant[1]};
+      used0 <= hit_f3[0] ? take0[4:0] - 5'd1 : take0[4:0];
+      used1 <= hit_f3[1] ? take1[4:0] - 5'd1 : take1[4:0];
+      case (hit_f3)
+        2'b00: used_sum <= take_sum[4:0];
+        2'b11: used_sum <= take_sum[4:0] - 5'd2;
+        default: used_sum <= take_sum[4:0] - 5'd1;
+      endcase
       can0 <= room0 & room_one;
       can1 <= room1 & room_one;
       can_both <= room0 & room1 & room_two;
