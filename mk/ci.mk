@@ -33,7 +33,7 @@ bench:
 
 # lock, design, bench, coverage and mutants; an open item on the pending list passes
 ci-function:
-	signoff run signoff/mmu.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mmu_function
+	signoff run signoff/mmu.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/mmu_function -j $(NUM_CORES)
 
 ci-bank-place: bank-ci
 
