@@ -10,43 +10,20 @@ signals between the levels in :doc:`Partition boundaries <partitions>`.
 
 The figures below come from the run named beside each one. Most were taken
 on bank_r12 (after its two ECO rounds), walker_r8 (after its ECO) and the top
-mmu_r16. Release 1.0 holds the databases that the same scripts build from an
-empty build folder: bank_r13, walker_r9 and mmu_r18; main builds the top of
-mmu_r20, which runs again from mmu_r18's placement with a clock tree for
-each of the top's regions, and then one ECO round on sign-off's parasitics
-whose placement the flow's own routing steps route (mmu_r23). Their
-outlines, pins, macros and grids are those given here, and their sign-off
-figures are in their run records. Where a figure below differs on them, the
-record of the rebuilt run gives the new one.
+mmu_r16; the scripts on main rebuild the partitions as bank_r13 and
+walker_r9, whose outlines, pins, macros and grids are those given here. The
+records of the rebuilt runs give each figure that differs on them.
 
-Every level has a SIGNOFF PASS from its release run (signoff run --release)
-on its database on record: bank_r13, walker_r9 and mmu_r31; one whole make
-signoff has not run. The bank's full sign-off run on bank_r13 says
-SIGNOFF PASS, and so does its release run; the walker's on walker_r9 said
-SIGNOFF PASS in one full run and failed its rtl check alone in four others on
-the same database (record of walker_r9). The top's run on mmu_r23 ends FAIL:
-setup and hold pass at every corner (+18.6 ps at SS, +1.1 ps at FF), but one
-tap cell moved by its ECO round leaves 18 cells without a tap, 45 pins are
-over the slew limit at SS, the nine u_inv registers east of the walker miss
-the port register skew limit (59.9 ps), one register clock pin is over the
-clock slew limit, and flat skew is 142.5 ps (see `Clocks`_ and the records
-of mmu_r23 and mmu_r25). A second ECO round (mmu_r26) passes the top's
-timing, clock and placement checks (setup +47.9 ps at SS, hold +9.5 ps at FF)
-with 15 pins over the slew limit, and flat timing across all levels passes
-at SS and FF (skew 99.0 ps); its full sign-off run ends SIGNOFF OPEN with
-27 checks passed, the slew pins and the levels check open (record of
-mmu_r26). Two further rounds (mmu_r27, mmu_r28), which route the nets along
-the die's top and bottom edges at three times the minimum spacing, and
-threshold swaps on the routed top (mmu_r29) leave 12 pins over the slew
-limit, eleven on one net of the back end; the walker's full run now passes,
-so the top's levels check passes, and flat skew is 81.2 ps at SS (records of
-mmu_r27 and mmu_r28). Two more rounds (mmu_r30, mmu_r31) split the nets whose
-extracted slew is within 40 ps of the limit and buffer the nets into
-partition input pins whose slew was past the views' tables; mmu_r31's full
-sign-off run passed every one of the top's own checks and failed its levels
-check, which read a walker run at four jobs made to retry a tool item
-(record of mmu_r30); its release run then said SIGNOFF PASS with 30 checks
-passed, levels included.
+The top's RTL changed at c857d50 (the front end's credit count), and its
+layout at that commit is built by ``make signoff`` (run record make signoff
+at c857d50). Until that layout is signed off, the block is not signed off:
+its last signed-off layout, mmu_r31, holds the RTL before the change (its
+release run said SIGNOFF PASS, 30 passed), and the top's figures below come
+from mmu_r31 or earlier runs, which share the outline, pins, grid and
+partition placement of the new layout. In the same run the bank said
+SIGNOFF PASS in its full sign-off run on a layout that repeats bank_r13, and
+the walker said SIGNOFF PASS in its full run on a layout that repeats
+walker_r9.
 
 Outlines
 --------
@@ -790,6 +767,9 @@ not rebuilt.
    * - ``LEVEL_ss.lib``, ``LEVEL_tt.lib``, ``LEVEL_ff.lib``
      - timing model at SS, TT and FF, counted from the clock pin with no source latency, its setup and hold arcs timed with the derates against data-pin and clock-pin slew, an earliest and a latest clock-to-output arc, and every arc 3 ps toward pessimism
      - each corner written in an OpenROAD session of its own from the final database and the functional constraints without input drivers and port delays, for ``mmu`` with sign-off's parasitics and the partitions' views of that corner, for the partitions with the flow's own extraction
+   * - ``mmu_shift_ss.lib``, ``mmu_shift_tt.lib``, ``mmu_shift_ff.lib``
+     - timing model of ``mmu`` in scan shift (10 ns on both clocks), made as the functional model
+     - each corner in a session of its own from the final database and the shift constraints, without input drivers and port delays
    * - ``LEVEL.v``
      - netlist with scan stitched, without physical-only cells
      - the final netlist of each level
@@ -799,6 +779,16 @@ not rebuilt.
    * - ``LEVEL_func.sdc``, ``LEVEL_shift.sdc``
      - constraints of each mode, as the timer holds them
      - the level's constraints read on the final layout with sign-off's SS parasitics, so every budget table is applied and every reference register named
+
+The top's functional model times every lookup, L2, invalidation, register
+and reset port and has no arc on ``scan_in``, ``scan_out``, ``scan_en`` or
+``test_mode``, since its constraints hold the test pins at 0 and leave the
+scan ports untimed. Scan shift into and out of ``mmu`` is timed with the
+shift model, which has the setup and hold arcs of every ``scan_in`` bit and
+the clock-to-output arcs of every ``scan_out`` bit. Neither model has an arc
+on ``scan_en`` or ``test_mode``, which are static in each mode. The
+partitions' models, made in the functional mode, time every port but
+``scan_en`` and ``test_mode``, their scan ports included.
 
 ASAP7 has one set of extraction rules, so the three SPEF files of a level
 hold the same parasitics. The kit ships no layout of its SRAM models, so

@@ -1,0 +1,142 @@
+make signoff at c857d50
+=======================
+
+The front end's credit count changed at afb2792 and c857d50: a hit now returns its entry credit in
+the cycle of its F3 merge, and a miss with ``freed`` itself, so a lookup holds its credit for six
+cycles (specification, Miss queue and entry credits). Only the top's RTL changed, so the
+partitions' layouts were expected to repeat bank_r13 and walker_r9, and the top needed a new
+layout. The machine had been replaced again and no build folder was left, so every level was
+built by ``make signoff`` from a clean clone of main in /var/cache/pumlumon/full4 with an empty
+build folder. The partitions' steps were started at 5176f99 (21:24), before the RTL change, since
+they read none of the top's files; the clone was fast-forwarded to c857d50 before any step that
+reads the top's RTL or the bench (the partitions' sign-off runs simulate the whole top).
+
+Credit count
+------------
+
+Before the change, ``returned0`` and ``returned1`` took a hit from ``hit_left``, a flop loaded at
+the same edge as the F3 output flop, and ``can0`` and ``can1`` were registered on top of that, so
+a credit taken in cycle 1 could be taken again in cycle 8. A miss's return passed through
+``freed_q``, one cycle after ``freed``. Both now enter the count in their own cycle. The counts
+are formed from the flops and ``freed`` first (``keep0``, ``take0`` and the sums), and the hits,
+which arrive late from the banks' response pins, select among the results last, for the issue
+rights and for the next counts alike.
+
+Yosys equivalence (``equiv_make``, ``equiv_simple -seq 2``, ``equiv_induct -seq 4``) of the new
+module against the direct form (the old structure with ``returned = hit + freed``) proves all
+2,802 points. It failed twice on purpose or by mistake first: without the guard on a count that a
+hit would take below zero, ``can0``, ``can1`` and ``can_both`` were unproven (the five-bit
+difference of the direct form wraps), and with the two-hit case taking one credit off instead of
+two, five points were unproven.
+
+.. list-table:: Bench run ``+test=ports,hit_credits`` (walks off, the fetch port holding 18
+   credits, the load-store port's hits in bank order with valid high for 140 cycles)
+   :header-rows: 1
+
+   * - RTL
+     - Lookups taken in 140 cycles
+     - Verdict
+   * - 5176f99 (before)
+     - 121
+     - BENCH FAIL (make bench exits 2)
+   * - c857d50
+     - 140
+     - BENCH PASS, every other run passes
+
+The old RTL passes every other bench run, so only ``hit_credits`` tells the two apart. The
+four-state reset check (``make checks-xprop``) passes on the new RTL::
+
+  PASS xprop: every control output of mmu is known in 64 cycles after each reset (6:2, 32:16 cycles)
+
+Function checks and CI
+----------------------
+
+``signoff run signoff/mmu.toml --only lock,design,bench,coverage,mutants`` at 2a1d826 (RTL of
+afb2792, one job) passed: lines 100%, branches 99.5%, mutants 28 of 30 (93.3%) and 20 of 20 in
+control logic; bench 345 s, coverage 396 s, mutants 721 s, one after another. A first CI run with
+the new bench run as a thirteenth run failed the design check (``13 runs (at most 12)``), so
+``hit_credits`` now runs after ``ports`` in one run. CI on a clean clone of ed0f872 with an empty
+HOME and NUM_CORES=4, beside the partitions' ECO rounds: 8 passed, 0 failed in 1,211 s (the
+function checks at four jobs: bench 751 s, coverage 764 s, mutants 1,208 s side by side).
+
+The two surviving mutants of the top's draw were studied on a copy of the bench that records
+every L2 request, lookup response and ``inv_done``, over all thirteen bench runs:
+
+- Survivor 18 (``u_walker.u_cache.u_leaf_sram.ce`` stuck at 1 in ``ce & ~test_mode``) leaves
+  every trace identical. Every write and every read whose data is used already has the chip
+  enable high at the same address, and no logic reads the macro's output after a cycle without
+  it, so the mutant only adds reads of the leaf macro. No test at the ports can tell it apart;
+  none was added.
+- Survivor 20 (the start arbiter's ``|upper`` stuck at 0, fixed priority instead of turns)
+  changes the order of walk starts when engines wait together (in ``random +seed=1`` three reads
+  of one partition-table entry go out as IDs 3, 0, 1 against 0, 1, 3), but the specification
+  states neither the start order nor a bound on the wait, so no test can be derived from it. This
+  is listed as a weakness of the specification, not tested.
+
+Partitions
+----------
+
+Both partitions' flows ran side by side at five threads from 21:24 and repeated their runs on
+record: the bank's first ECO round found 28 pins over at SS or FF and split 5 nets, its second
+round nothing (setup +4.8 ps, hold +7.1 ps at the ECO's own check); the walker's first round
+found no slew pin and its second the 16 FF pins of signoff_run1 (FLW-0931), mended as there.
+Views at 00:27 (bank) and 01:28 (walker). Full sign-off runs with ``--record`` (the clone at
+ed0f872, whose RTL and bench are those of c857d50 and 2a1d826)::
+
+  SIGNOFF PASS mmu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS mmu_walker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+.. list-table:: Partition sign-off figures
+   :header-rows: 1
+
+   * - Figure
+     - Bank (``-j 3``, 00:38 to 01:31)
+     - Walker (``-j 5``, 01:28 to 01:58)
+   * - setup at SS, hold at FF
+     - +4.8 ps, +6.0 ps
+     - +32.2 ps, +7.1 ps
+   * - clock tree from the pin, skew
+     - 281.7 ps, 21.5 ps
+     - 280.1 ps, 20.4 ps
+   * - power (workload, TT), static IR drop
+     - 27.08 mW, 0.36%
+     - 18.70 mW, 0.37%
+   * - lines, branches, mutants
+     - 100%, 100%, 30 of 30
+     - 100%, 99.6%, 26 of 30
+   * - rtl check
+     - pass
+     - pass (1,776 s)
+
+The bank's power moved from 26.995 mW to 27.078 mW (+0.3%) with the workload's activity under
+the new credit count; every other partition figure equals signoff_run1's. The rows of
+runs/signoff.csv are this run's.
+
+The project's scan shift simulation on both final layouts (``make checks-scan``)::
+
+  PASS scan mmu_bank: 4 chains, 2851 flops, longest 713, every chain shifts its pattern
+  PASS scan mmu_walker: 6 chains, 3219 flops, longest 537, every chain shifts its pattern
+
+Top
+---
+
+``make top-final NUM_CORES=8`` started at 01:28. Timing of the credit count on the placed top
+(3_place, placement parasitics, ideal clocks: the top's registers at 450 ps and the partitions'
+pins at 170 ps), all 18 credit flops' inputs:
+
+.. list-table:: Worst setup paths into the credit flops at SS
+   :header-rows: 1
+
+   * - From
+     - To
+     - Slack
+   * - ``u_back/freed[0]`` (a wire of about 350 ps across the die)
+     - ``u_front/can_both``, ``u_front/can0``
+     - +104.6 ps, +104.9 ps
+   * - ``u_bank3/rsp_valid`` (through ``hit_now`` of ``u_out0``)
+     - ``u_front/can_both``
+     - +518.6 ps
+
+The bank response's path is a select in the last stages, as intended; the path from ``freed``
+is the closest, a placement-stage inverter driving 13 loads with a 234 ps edge, which the later
+repairs size.

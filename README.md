@@ -10,61 +10,43 @@ steers requests to the banks, queues misses and sequences invalidations.
 
 <img src="runs/mmu_r31_routing.png" width="640" alt="routed top level mmu_r31: the top's own routing in the west strip, the channels, the back end and the control corner above the walker">
 
-Every level of the design has had a **SIGNOFF PASS** from `signoff run
---release` on its database on record: the bank (bank_r13), the walker
-(walker_r9) and the top (mmu_r31). Those build folders were on a machine
-that has since been replaced, and `make signoff` is rebuilding every level
-from a clean clone (record of signoff_run1): in its run at de88c08 the bank
-and the walker said **SIGNOFF PASS** in their full runs (28 passed each) and
-in their `--release` runs (29 passed each); the top's first routing showed
-three scan inputs that no repair could reach, fixed in 2b5243d, and the
-top's flow was started again there. These databases were built by the steps
-of `make signoff` run one by one, not by one whole `make signoff`, which has
-not run (`release_runs`). Every level was rebuilt from a clean
-checkout with an empty build folder by the steps of `make signoff`, run one
-by one (records bank_r13, walker_r9, mmu_r18), the top was run again from
-its placement with a clock tree for each of its regions (mmu_r20), and then
-through ECO rounds on sign-off's parasitics, whose placement the flow's own
-global and detailed route route (mmu_r23, mmu_r25 to mmu_r28), a step
-that swaps drivers to faster threshold variants of the same outline
-(mmu_r29), and two more rounds that split the nets whose extracted slew is
-near the limit (mmu_r30, mmu_r31). The bank's full sign-off run says
-**SIGNOFF PASS**, and so does its `--release` run. The walker's full run and
-its `--release` run at five jobs say **SIGNOFF PASS**; at four jobs its rtl
-check failed in five full runs on the same database and RTL and passed in
-one with patience = 2, listed as a tool item (`walker_rtl_repeat`). The top's database is mmu_r31. In its full
-sign-off run with `--record` every one of the top's own checks passed (slew
-at every corner, setup +26.4 ps, hold +10.4 ps, clocks, DRC, LVS, IR,
-mutants, coverage), and the run still ended **SIGNOFF FAIL** on its levels
-check, which had read a walker run at four jobs made to try the tool item
-again (record of mmu_r30). That folder was moved aside; the top's
-`--release` run on mmu_r31 (`build/release/mmu`) then said **SIGNOFF PASS**,
-30 checks passed, levels included, every figure matching the record. Flat timing across all levels
-passes at SS and FF (skew 78.0 ps, insertion 513.9 ps). The open items and
-their figures are listed in `signoff/pending` and under [Status](#status).
-
-The RTL is frozen at commit af04adb. A later RTL change needs a reason from a
-report, a review or a failing test, written in its commit.
+The RTL was frozen at af04adb and has changed since only in the front end's
+credit count (c857d50): a hit returns its entry credit as its response
+leaves F3, and a miss as its queue entry frees, so a lookup holds its credit
+for six cycles, as the specification says (bench run `ports,hit_credits`).
+The partitions' RTL is unchanged. `make signoff` from a clean clone of main
+on this machine (record of signoff_run2) rebuilt the bank and the walker as
+bank_r13 and walker_r9: the bank's full sign-off run says **SIGNOFF PASS**
+(28 passed, setup +4.8 ps, hold +6.0 ps), and the walker's says **SIGNOFF PASS** (28 passed, setup +32.2 ps,
+hold +7.1 ps).
+The top at the new RTL needs a layout of its own, and its flow was still
+running at the last commit of that run's record, so **the design is not
+signed off at this commit**: the top at c857d50 has no sign-off run, and
+the project's own checks have not run on its layout (`top_checks`). The top's
+last layout, mmu_r31, holds the RTL before c857d50; its release run said
+**SIGNOFF PASS** (30 passed), and its figures in the table below are marked
+so. The open items and their figures are listed in `signoff/pending` and
+under [Status](#status).
 
 ## Targets and results
 
 Figures come from the runs named, whose records are under `runs/`. Slack is
 at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM views and the
 specification's uncertainty. Sign-off figures are from the full `signoff run`
-of each level with `--record` on the rebuilt databases: bank_r13
-(`build/signoff/mmu_bank`), walker_r9 (`build/signoff/mmu_walker`, at five jobs) and
-mmu_r31 (`build/signoff/mmu`), four ECO rounds on mmu_r20, the threshold swaps and two more rounds, the top run again
-from mmu_r18's placement with a clock tree for each region. These runs are
-the steps of `make signoff` run by hand, side by side, so this table does not
-come from one whole `make signoff` run.
+of each level with `--record`. The partitions' figures are those of
+bank_r13 and walker_r9, which `make signoff` at c857d50 repeated (record of
+signoff_run2, the clone at ed0f872). The top's layout figures are those of
+mmu_r31, whose RTL is the one before c857d50, built by the steps of
+`make signoff` run by hand from mmu_r20 (four ECO rounds, the threshold swaps
+and two more rounds); they stand until the top at c857d50 is signed off.
 Every figure that rests on the kit's typical-only SRAM models is an
 estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (and `--release` PASS); walker PASS in both full runs at five jobs (and `--release` PASS), FAIL on its rtl check alone in five others at four jobs on the same database (pending `walker_rtl_repeat`, a tool row); top: full run FAIL on levels alone (it read a walker run at four jobs), every own check passed; `--release` SIGNOFF PASS (30 passed, record matching) | `bank_r13`, `walker_r9`, `mmu_r31` |
-| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +4.8 ps, walker +23.9 ps, top +26.4 ps | `bank_r13`, `walker_r9`, `mmu_r31` (sign-off) |
-| Hold at FF | slack at least 0 | bank +6.0 ps, walker +8.8 ps, top +10.4 ps | `bank_r13`, `walker_r9`, `mmu_r31` (sign-off) |
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS at c857d50 (28 passed); walker PASS at c857d50 (28 passed); top at c857d50 not yet run (flow running); mmu_r31 (RTL before c857d50): `--release` SIGNOFF PASS, 30 passed | signoff_run2, `mmu_r31` |
+| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +4.8 ps, walker +32.2 ps; top +26.4 ps (`mmu_r31`) | signoff_run2; `mmu_r31` (sign-off) |
+| Hold at FF | slack at least 0 | bank +6.0 ps, walker +7.1 ps; top +10.4 ps (`mmu_r31`) | signoff_run2; `mmu_r31` (sign-off) |
 | Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | skew 35.4 ps, slew 25.8 ps (mmu_r29: 24.8 ps and 25.0 ps; mmu_r27: skew 61.5 ps) | `mmu_r31` (sign-off) |
 | Slew at the top | no pin over the limit | none at SS, TT or FF (mmu_r29: 12 at SS, worst 0.336 ns; mmu_r30: 3 at SS, worst 0.357 ns; mmu_r26: 15; mmu_r23: 45) | `mmu_r31` (sign-off) |
 | Partition tree from its clock pin | 280 ps plus or minus 20 | bank mean 281.7 ps, skew 21.5 ps; walker 280.6 ps, 20.7 ps | `bank_r13`, `walker_r9` (sign-off) |
@@ -74,10 +56,10 @@ estimate.
 | Bank boundary (rebudget) | every port meets setup and hold in every placement | every bank port in all four placements at SS and FF (least +121.0 ps setup at SS, +28.7 ps hold at FF); walker ports meet both (+28.4 ps setup at SS, +26.5 ps hold at FF) | `mmu_r31`, `make checks-flat` |
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
-| Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | `mmu_r31`, `bank_r13`, `walker_r9` (sign-off) |
-| Mutants caught | at least 85% of the draw (control 70%) | top 28 of 30, bank 30 of 30, walker 26 of 30 (control 100% at each) | `mmu_r31`, `bank_r13`, `walker_r9` (sign-off) |
+| Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | top: `signoff run --only ...coverage` at 2a1d826 and CI at ed0f872; bank, walker: signoff_run2 |
+| Mutants caught | at least 85% of the draw (control 70%) | top 28 of 30, bank 30 of 30, walker 26 of 30 (control 100% at each) | top: as coverage; bank, walker: signoff_run2 |
 | Static IR drop | 2% a rail at the top, 1.0% in a partition | bank 0.36%, walker 0.37%; top 1.58% VDD, 1.35% VSS with both partitions' power counted | `bank_r13`, `walker_r9`, `mmu_r31` (sign-off) |
-| Power (workload, TT) | none | bank 27.0 mW each, walker 18.7 mW; top 139.2 mW in all, each partition counted at its own run's figure | `bank_r13`, `walker_r9`, `mmu_r31` (sign-off) |
+| Power (workload, TT) | none | bank 27.1 mW each, walker 18.7 mW (signoff_run2); top 139.2 mW in all, each partition counted at its own run's figure | `bank_r13`, `walker_r9`, `mmu_r31` (sign-off) |
 | DRC, LVS | clean | 0 violations and LVS pass at every level | `bank_r13`, `walker_r9`, `mmu_r31` (sign-off) |
 | Partition utilization | 54% | bank 53.1%, walker 52.8% | `bank_r13`, `walker_r9` (sign-off) |
 | Die area (goal) | at most 97,500 um2 | 96,893 um2 (452.5 by 214.1 um) | `mmu_r31` (sign-off) |
@@ -87,15 +69,16 @@ estimate.
 
 The test command is `make test`, which `.ci/run` calls. It checks the tools,
 runs the reference model's tests, the lock, the design description, the
-bench and mutants through `signoff`, the bank's parity and multiple-hit
-proof, takes the bank through global placement with its constraint, macro,
-supply and plan checks, and runs the early sign-off of every level. The long
-steps run side by side. It prints `N passed, N failed`; on a clean clone of
-commit 5357305 with an empty HOME and NUM_CORES=4 it gave 8 passed, 0 failed
-in 8.8 minutes, beside make signoff's partition flows (de88c08, before the
-bench's tests each had a fork of their own: 8 passed, 0 failed in 31 minutes,
-21 of them compiling the bench's model; the top's mutant draw gave the same
-verdicts in both, 28 of 30 and 20 of 20 in control logic).
+bench, coverage and mutants through `signoff`, the bank's parity and
+multiple-hit proof, takes the bank through global placement with its
+constraint, macro, supply and plan checks, and runs the early sign-off of
+every level. The long steps run side by side. It prints `N passed, N
+failed`; on a clean clone of commit ed0f872 with an empty HOME and
+NUM_CORES=4 it gave 8 passed, 0 failed in 20.2 minutes (1,211 s), beside
+make signoff's partition ECO rounds.
+
+`signoff` is a tool the project needs: it is installed on the machine, not
+in this repository, and only its SIGNOFF PASS counts as signed off.
 
 | Command | What it does |
 |---|---|
@@ -110,7 +93,7 @@ verdicts in both, 28 of 30 and 20 of 20 in control logic).
 | `make top-eco-vt` | threshold swaps on the routed top for the nets over their slew limit against a sign-off run's parasitics (`MMU_ECO_SPEF`); no cell moves and no wire changes |
 | `make top-eco` | the same ECO routed in its own session (kept for comparison; its routing has not ended clean) |
 | `make top-finish` | the finishing steps alone from the routed top |
-| `make handoff` | the hand-off views of every level under `build/handoff` |
+| `make handoff` | the hand-off views of every level under `build/handoff`, the top's Liberty in the functional and the shift mode |
 | `make checks-flat CORNER=SS` | flat timing across the levels, with each partition port's slack and outside delay in every placement |
 | `make signoff` | every level from a clean checkout to GDS (each partition with two ECO rounds; the top with up to four ECO rounds, the threshold swaps and two more rounds, each after sign-off's timing groups, the rest skipped once those pass), sign-off of each level recorded, and the project's checks; hours, outside CI. Each step leaves a stamp in `build/steps`, so a stopped run goes on from its first unfinished step with `make signoff` again; `make signoff-status` prints each sign-off run's verdict |
 | `signoff run signoff/mmu_bank.toml` | sign-off of one level; give `--only` runs their own `--out` |
@@ -151,8 +134,11 @@ registers arrive after 500 ps on mmu_r31, up to 513.9 ps; `clock_window`),
 and one whole `make signoff` from a clean checkout: its first run
 (record of signoff_run1) gave the bank SIGNOFF PASS, found 16 slew pins at
 FF in the walker that its ECO did not judge, and stopped the top at
-detailed placement; both causes are fixed and the run was started again. Three mismatches between the
-specification and the RTL found by the bench work are listed too. Every open
+detailed placement; both causes are fixed and the run was started again. Two mismatches between the
+specification and the RTL found by the bench work are listed too. The
+clock trials' patches, runs/mmu_c1.patch and runs/mmu_c2.patch, apply to
+flow/mmu/cts.tcl and flow/mmu/grt.tcl of b53f712; both changes are in the
+flow since de88c08, and the patches are kept for the trials' records only. Every open
 item and its figure is in `signoff/pending`.
 
 `make top-cells-picture` and `make top-routing-picture` (with
@@ -160,7 +146,8 @@ item and its figure is in `signoff/pending`.
 `runs/`.
 
 `make handoff` collects the hand-off views of every level (GDS, LEF,
-Liberty at SS, TT and FF, netlist, sign-off SPEF, SDC by mode); the
+Liberty at SS, TT and FF, for the top in the functional and the shift mode,
+netlist, sign-off SPEF, SDC by mode); the
 integration notes are in `doc/integration.rst`.
 
 The parity and multiple-hit handling of the bank is proved by `make proof`
@@ -189,13 +176,15 @@ top of mmu_r18, the best routed databases on record. What is open:
 
 ## After release 1.0
 
-Main now builds the top with a clock tree for each of its regions (mmu_r20),
+Main builds the top with a clock tree for each of its regions (mmu_r20),
 ECO rounds on sign-off's parasitics routed by the flow's own steps, and
-threshold swaps and load splits on the routed top; mmu_r31, built so from
-mmu_r20 in six rounds and the swaps, is the top on record: every one of its
-own sign-off checks passed, its release run says SIGNOFF PASS, and flat
-timing passes. What is open on main:
+threshold swaps and load splits on the routed top. Since c857d50 the top's
+RTL differs from mmu_r31's (the front end's credit count), so the top needs
+the layout that `make signoff` builds at that commit (record of
+signoff_run2). What is open on main:
 
+- the top at c857d50: its layout, its sign-off and the project's checks on
+  it (`top_checks`, `release_runs`);
 - the partitions' clock pins over 170 ps on mmu_r31 (`partition_clock_pins`;
   148.8 to 164.7 ps on make signoff's routed top at de88c08 before its ECO
   rounds), and the top's and the walker's registers after the window's
@@ -208,10 +197,9 @@ timing passes. What is open on main:
   in, since comparing the netlist with the RTL is sign-off's; gate
   simulation of the final netlist on the bench passes);
 - no whole `make signoff` run that ended (`make signoff` resumes from its
-  stamps; its runs are recorded in runs/signoff_run1.rst: at de88c08 the
-  partitions passed sign-off and release runs in under three hours, and the
-  top was started again at 2b5243d); `signoff run --release` said
-  SIGNOFF PASS on the bank, the walker and the top (mmu_r31), each on its
-  database on record (`release_runs`);
+  stamps; its runs are recorded in runs/signoff_run1.rst and
+  runs/signoff_run2.rst); `signoff run --release` said SIGNOFF PASS on the
+  bank, the walker and mmu_r31, each on its database on record
+  (`release_runs`);
 - the specification's mismatches with the RTL (`walk_cache_state`,
   `walk_start_sweep`) and the bank's test pin side (`bank_test_pins`).
