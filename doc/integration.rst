@@ -780,13 +780,19 @@ not rebuilt.
      - constraints of each mode, as the timer holds them
      - the level's constraints read on the final layout with sign-off's SS parasitics, so every budget table is applied and every reference register named
 
-The top's functional model times every lookup, L2, invalidation, register
-and reset port and has no arc on ``scan_in``, ``scan_out``, ``scan_en`` or
-``test_mode``, since its constraints hold the test pins at 0 and leave the
-scan ports untimed. Scan shift into and out of ``mmu`` is timed with the
-shift model, which has the setup and hold arcs of every ``scan_in`` bit and
-the clock-to-output arcs of every ``scan_out`` bit. Neither model has an arc
-on ``scan_en`` or ``test_mode``, which are static in each mode. The
+The top's functional model times the lookup, L2, invalidation, register and
+reset ports. It has no arc on ``scan_in``, ``scan_en`` or ``test_mode``,
+since its constraints hold the test pins at 0 and leave the scan inputs
+untimed, and its ``scan_out`` arcs are the model writer's own, not timed
+again, since its constraints leave the scan outputs untimed too. Scan shift
+into and out of ``mmu`` is timed with the shift model, which has the re-timed
+setup and hold arcs of every ``scan_in`` bit and the earliest and latest
+clock-to-output arcs of every ``scan_out`` bit. In the shift model both
+clocks have one waveform, and test mode takes each reset pin to the
+registers of both, so ``rst_n`` and ``axi_rst_n`` have setup arcs to both
+clock pins, each timed once against the worse. Neither model has an arc on
+``scan_en`` or ``test_mode``, which are static in each mode, or on the input
+bits that the design ignores (the ``s_axi_*prot`` bits, for example). The
 partitions' models, made in the functional mode, time every port but
 ``scan_en`` and ``test_mode``, their scan ports included.
 

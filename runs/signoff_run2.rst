@@ -140,3 +140,37 @@ pins at 170 ps), all 18 credit flops' inputs:
 The bank response's path is a select in the last stages, as intended; the path from ``freed``
 is the closest, a placement-stage inverter driving 13 loads with a 234 ps edge, which the later
 repairs size.
+
+Shift-mode views
+----------------
+
+The shift view of the top was first tried on the placed top (3_place, a SPEF holding only the
+``clk`` port, so that the check of which ports get arcs does not wait for the routed top) at
+FF. It stopped at ``views: rst_n has arcs to both clk and axi_clk``: in shift both clocks are
+one 10 ns waveform, and test mode takes each reset pin to the registers of both. The view
+script now lets a pin keep the first of two such clock pins (handoff_views passes both clocks in
+shift mode only, and the partitions' views are unchanged), and the pin is timed once against the
+worse. On the same database the models then had these ports timed:
+
+.. list-table:: Ports with arcs in the top's models at FF (3_place, structure only)
+   :header-rows: 1
+
+   * - Port
+     - Functional model (``mmu_ff``)
+     - Shift model (``mmu_shift_ff``)
+   * - ``scan_in`` (29 bits)
+     - none
+     - setup and hold, re-timed
+   * - ``scan_out`` (29 bits)
+     - one clock-to-output arc, the model writer's own
+     - earliest and latest clock-to-output, re-timed
+   * - ``rst_n``, ``axi_rst_n``
+     - setup to ``clk`` or ``axi_clk``
+     - setup to both clock pins
+   * - ``scan_en``, ``test_mode``
+     - none
+     - none
+
+The functional model's groups (373 hold, 375 setup, 364 clock-to-output) and the shift model's
+(402, 405, 393) count every other port alike. ``make handoff`` writes both on the final top with
+sign-off's parasitics, which has not run yet.

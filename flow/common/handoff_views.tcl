@@ -53,7 +53,10 @@ foreach clock [all_clocks] {
     dict set clock_of_pin [get_name $source] $clock
   }
 }
-set related [model_related_pins $model]
+# In shift both clocks run at 10 ns in phase, so the reset pins, which test mode takes straight to
+# the registers of both, have arcs to both clock pins.
+set same [expr {$mode eq "shift" ? [list [get_name [get_ports clk]] [get_name [get_ports axi_clk]]] : {}}]
+set related [model_related_pins $model $same]
 set inputs {}
 set outputs {}
 foreach port [concat $data_inputs [all_outputs]] {

@@ -14,8 +14,10 @@ proc write_view_sdc {source target} {
   close $file
 }
 
-# related clock pin of each pin in the model
-proc model_related_pins {model} {
+# Related clock pin of each pin in the model. A pin may have arcs to two clock pins only when both
+# are named in same, clocks of one waveform, and then keeps the first; its arcs are timed once,
+# against the worse of the two.
+proc model_related_pins {model {same {}}} {
   set file [open $model]
   set lines [split [read $file] "\n"]
   close $file
@@ -25,7 +27,10 @@ proc model_related_pins {model} {
     regexp {^\s*pin\("(.*)"\)} $line -> pin
     if {[regexp {^\s*related_pin : "(.*)";} $line -> clock_pin]} {
       if {[dict exists $related $pin] && [dict get $related $pin] ne $clock_pin} {
-        error "views: $pin has arcs to both [dict get $related $pin] and $clock_pin"
+        if {[dict get $related $pin] ni $same || $clock_pin ni $same} {
+          error "views: $pin has arcs to both [dict get $related $pin] and $clock_pin"
+        }
+        continue
       }
       dict set related $pin $clock_pin
     }
