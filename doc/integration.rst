@@ -711,8 +711,10 @@ SRAMs are not accessed in shift mode and are not covered by scan.
 The chains hold 19,818 flops, 713 or fewer in a bank chain, 537 or fewer in
 a walker chain and 847 or fewer in a chain of the top, traced from each
 ``scan_in`` bit to its ``scan_out`` bit on the final layouts (mmu_r16,
-bank_r12, walker_r8). The shift simulation through every chain was last
-run on the placed top of mmu_r11 and has not been run on these layouts.
+bank_r12, walker_r8). The shift simulation through every chain
+(``make checks-scan``) passes on the bank's and the walker's layouts of make
+signoff at c857d50 (4 and 6 chains); on the top it was last run on the
+placed top of mmu_r11 and has not been run on a later layout.
 
 L2 side
 -------
@@ -820,8 +822,9 @@ The following were not run for this hand-off.
 * The full sign-off of walker_r8, of which only the parasitics and timing
   checks are recorded, so its static IR drop and power were not measured.
 * The ECO of mmu_r16 (mmu_r17), which was still being routed.
-* The shift simulation through every chain of mmu_r16, bank_r12 and
-  walker_r8.
+* The shift simulation through every chain of the top on any layout after
+  mmu_r11, and the project's SLVT share and floorplan checks on the top's
+  layout at c857d50 (``top_checks`` in the pending list).
 * Static IR drop with the chip's grid above M9, dynamic drop and
   electromigration.
 * The abstracts against a chip-level router, and the spacing that the chip
