@@ -203,3 +203,8 @@ signoff_run2). What is open on main:
   (`release_runs`);
 - the specification's mismatches with the RTL (`walk_cache_state`,
   `walk_start_sweep`) and the bank's test pin side (`bank_test_pins`).
+- two mutants of the top's draw that the bench does not catch: one (the
+  walk-cache leaf macro's chip enable held high) changes no port trace in
+  any bench run, and the other (walk starts taken by fixed priority) changes
+  only the order of walk starts, which the specification does not state
+  (record of signoff_run2).
