@@ -57,7 +57,10 @@ control logic; bench 345 s, coverage 396 s, mutants 721 s, one after another. A 
 the new bench run as a thirteenth run failed the design check (``13 runs (at most 12)``), so
 ``hit_credits`` now runs after ``ports`` in one run. CI on a clean clone of ed0f872 with an empty
 HOME and NUM_CORES=4, beside the partitions' ECO rounds: 8 passed, 0 failed in 1,211 s (the
-function checks at four jobs: bench 751 s, coverage 764 s, mutants 1,208 s side by side).
+function checks at four jobs: bench 751 s, coverage 764 s, mutants 1,208 s side by side). CI
+on a clean clone of 1b10843 (documents and hand-off scripts changed since), beside the top's clock
+tree step and the bank's release run: 8 passed, 0 failed in 991 s (bench 557 s, coverage 571 s,
+mutants 988 s).
 
 The two surviving mutants of the top's draw were studied on a copy of the bench that records
 every L2 request, lookup response and ``inv_done``, over all thirteen bench runs:

@@ -73,9 +73,9 @@ bench, coverage and mutants through `signoff`, the bank's parity and
 multiple-hit proof, takes the bank through global placement with its
 constraint, macro, supply and plan checks, and runs the early sign-off of
 every level. The long steps run side by side. It prints `N passed, N
-failed`; on a clean clone of commit ed0f872 with an empty HOME and
-NUM_CORES=4 it gave 8 passed, 0 failed in 20.2 minutes (1,211 s), beside
-make signoff's partition ECO rounds.
+failed`; on a clean clone of commit 1b10843 with an empty HOME and
+NUM_CORES=4 it gave 8 passed, 0 failed in 16.5 minutes (991 s), beside make
+signoff's clock tree step of the top and a release run of the bank.
 
 `signoff` is a tool the project needs: it is installed on the machine, not
 in this repository, and only its SIGNOFF PASS counts as signed off.
