@@ -177,3 +177,16 @@ worse. On the same database the models then had these ports timed:
 The functional model's groups (373 hold, 375 setup, 364 clock-to-output) and the shift model's
 (402, 405, 393) count every other port alike. ``make handoff`` writes both on the final top with
 sign-off's parasitics, which has not run yet.
+
+Top at the end of the record
+----------------------------
+
+The top's clock tree step (placement parasitics) balanced the regions' roots to means of
+427.3 ps (column), 429.2 ps (corner), 428.0 ps (front) and 427.7 ps (channel), and put the
+partitions' clock pins at 152.5, 156.7, 152.6 and 156.8 ps (banks 0 to 3) and 150.2 ps (walker)
+at SS, inside the specification's 140 to 170 ps. At 03:00 the step was still repairing after
+the tree; routing, the top's ECO rounds, its sign-off, the project's checks on it and ``make
+handoff`` follow in ``make signoff``, which goes on from its stamps in the clone
+(``cd /var/cache/pumlumon/full4/main && make signoff``; the partitions' steps are done, and their
+release runs were started beside the top's flow). The top at c857d50 therefore has no sign-off
+figure in this record.
