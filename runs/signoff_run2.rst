@@ -112,7 +112,7 @@ ed0f872, whose RTL and bench are those of c857d50 and 2a1d826)::
      - pass (1,776 s)
 
 The bank's release run (``signoff run --release -j 3``, out folder build/release/mmu_bank in
-the clone, 02:22 to 03:05) said ``SIGNOFF PASS mmu_bank: 29 passed; not applicable: frozen,
+the clone, 02:19 to 03:07) said ``SIGNOFF PASS mmu_bank: 29 passed; not applicable: frozen,
 antenna, rebuilt, levels, faults``.
 
 The bank's power moved from 26.995 mW to 27.078 mW (+0.3%) with the workload's activity under
