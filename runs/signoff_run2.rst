@@ -113,7 +113,9 @@ ed0f872, whose RTL and bench are those of c857d50 and 2a1d826)::
 
 The bank's release run (``signoff run --release -j 3``, out folder build/release/mmu_bank in
 the clone, 02:19 to 03:07) said ``SIGNOFF PASS mmu_bank: 29 passed; not applicable: frozen,
-antenna, rebuilt, levels, faults``.
+antenna, rebuilt, levels, faults``. The walker's release run after it (``-j 5``,
+build/release/mmu_walker, 03:07 to 03:33) said ``SIGNOFF PASS mmu_walker: 29 passed; not
+applicable: frozen, antenna, rebuilt, levels, faults``, its rtl check passing again (1,556 s).
 
 The bank's power moved from 26.995 mW to 27.078 mW (+0.3%) with the workload's activity under
 the new credit count; every other partition figure equals signoff_run1's. The rows of
