@@ -44,7 +44,7 @@ estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | bank PASS at c857d50 (28 passed); walker PASS at c857d50 (28 passed); top at c857d50 not yet run (flow running); mmu_r31 (RTL before c857d50): `--release` SIGNOFF PASS, 30 passed | signoff_run2, `mmu_r31` |
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS at c857d50 (28 passed; `--release` 29 passed); walker PASS at c857d50 (28 passed; `--release` 29 passed); top at c857d50 not yet run (flow running); mmu_r31 (RTL before c857d50): `--release` SIGNOFF PASS, 30 passed | signoff_run2, `mmu_r31` |
 | Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +4.8 ps, walker +32.2 ps; top +26.4 ps (`mmu_r31`) | signoff_run2; `mmu_r31` (sign-off) |
 | Hold at FF | slack at least 0 | bank +6.0 ps, walker +7.1 ps; top +10.4 ps (`mmu_r31`) | signoff_run2; `mmu_r31` (sign-off) |
 | Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | skew 35.4 ps, slew 25.8 ps (mmu_r29: 24.8 ps and 25.0 ps; mmu_r27: skew 61.5 ps) | `mmu_r31` (sign-off) |
