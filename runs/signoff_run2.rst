@@ -193,7 +193,9 @@ partitions' clock pins at 152.5, 156.7, 152.6 and 156.8 ps (banks 0 to 3) and 15
 at SS, inside the specification's 140 to 170 ps. The step ended at about 03:05. Global routing
 (03:29) has no overflow on any layer (22.5% of the resources used, 524,480 um of wire), and its
 repair left setup at -2.8 ps and hold at +20.0 ps on the global-route estimate; its second round
-stopped at DPL-0036 (FLW-0932), as the flow allows. Detailed routing, the top's ECO rounds,
+stopped at DPL-0036 (FLW-0932), as the flow allows. Detailed routing started at 03:30; its
+first two iterations left 19,343 and 4,485 violations (04:20), converging. The end of detailed
+routing, the top's ECO rounds,
 its sign-off and the project's checks on it follow in ``make signoff``, which goes on from its
 stamps in the clone (``cd /var/cache/pumlumon/full4/main && make signoff``; the partitions'
 steps are done, and their release runs were started beside the top's flow), and ``make
