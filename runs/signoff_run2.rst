@@ -194,7 +194,8 @@ at SS, inside the specification's 140 to 170 ps. The step ended at about 03:05. 
 (03:29) has no overflow on any layer (22.5% of the resources used, 524,480 um of wire), and its
 repair left setup at -2.8 ps and hold at +20.0 ps on the global-route estimate; its second round
 stopped at DPL-0036 (FLW-0932), as the flow allows. Detailed routing started at 03:30; its
-first two iterations left 19,343 and 4,485 violations (04:20), converging. The end of detailed
+first three iterations left 19,343, 4,485 and 3,808 violations, and the fourth was at 1,100 at
+04:41, converging. The end of detailed
 routing, the top's ECO rounds,
 its sign-off and the project's checks on it follow in ``make signoff``, which goes on from its
 stamps in the clone (``cd /var/cache/pumlumon/full4/main && make signoff``; the partitions'
