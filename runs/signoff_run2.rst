@@ -184,6 +184,35 @@ The functional model's groups (373 hold, 375 setup, 364 clock-to-output) and the
 (402, 405, 393) count every other port alike. ``make handoff`` writes both on the final top with
 sign-off's parasitics, which has not run yet.
 
+Walker rtl check tried again
+----------------------------
+
+The walker's rtl check had failed in five full runs at four jobs on an earlier machine (records of
+walker_r9 and mmu_r30), two of them with signoff 1.6d. On 2026-12-28, beside the top's detailed
+routing, two more full runs of make signoff's walker database (walker_r9 repeated) at four jobs,
+signoff 1.6d, out folders outside the build folder and no ``--record``, both said SIGNOFF PASS,
+29 passed:
+
+.. list-table:: Full walker runs at four jobs
+   :header-rows: 1
+
+   * - Run
+     - rtl check
+     - Readings in its folder (last write)
+   * - walker_j4 (05:02)
+     - PASS, 7 of 7, 2,062 s
+     - read_verilog-written 05:03:09, read_slang-written 05:06:08
+   * - walker_j4b (05:57)
+     - PASS, 7 of 7, 2,222 s
+     - read_verilog-written 06:09:12, read_slang-written 06:09:17
+
+Neither folder holds a read_slang-optimised reading. In both, Yosys's own reading ended before the
+read_slang reading, the order that the fifth failed run had, so the order of the two readings
+alone does not explain the failures. With these, the check has passed in every full walker run on
+the machines since signoff_run1 (seven: three in signoff_run1, the full and ``--release`` runs of
+this record, and these two), at four and at five jobs. The cause of the five failures was not
+found.
+
 Top at the end of the record
 ----------------------------
 
