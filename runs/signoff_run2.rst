@@ -222,11 +222,48 @@ partitions' clock pins at 152.5, 156.7, 152.6 and 156.8 ps (banks 0 to 3) and 15
 at SS, inside the specification's 140 to 170 ps. The step ended at about 03:05. Global routing
 (03:29) has no overflow on any layer (22.5% of the resources used, 524,480 um of wire), and its
 repair left setup at -2.8 ps and hold at +20.0 ps on the global-route estimate; its second round
-stopped at DPL-0036 (FLW-0932), as the flow allows. Detailed routing started at 03:30; its
-first three iterations left 19,343, 4,485 and 3,808 violations, and the fourth was at 1,100 at
-04:41, converging. The end of detailed
-routing, the top's ECO rounds,
-its sign-off and the project's checks on it follow in ``make signoff``, which goes on from its
-stamps in the clone (``cd /var/cache/pumlumon/full4/main && make signoff``; the partitions'
-steps are done, and their release runs were started beside the top's flow), and ``make
-handoff`` after it. The top at c857d50 therefore has no sign-off figure in this record.
+stopped at DPL-0036 (FLW-0932), as the flow allows. Detailed routing started at 03:30;
+its first three iterations left 19,343, 4,485 and 3,808 violations, and the fourth was at 1,100 at
+04:41, converging, when the session ended and stopped every run.
+
+Top after the restart
+---------------------
+
+The clone survived on the machine with its stamps (every partition step done, both partition
+sign-off stamps 0) and the top's results up to 5_1_grt.odb. ``make signoff`` was started again
+at 1f7554c (05:00), whose changes since ddb75ee are in the README and records only; the flow's own
+make rebuilt only 5_2_route onward (checked with ``make -n`` on the flow's targets). Detailed
+routing ran from about 05:04 to 06:29 at eight threads (1 h 21 min; 14,882 violations after
+the first iteration, 3,678 after the second, 213 after the third, none after the seventh; 451,363
+um of wire, 463,350 vias), and the finished top was stamped at 06:41.
+
+The first check before the ECO rounds (step mmu-check1, 06:50) said::
+
+  PASS  placement    4 of 4 items passed, 21 s
+  PASS  parasitics   3 of 3 items passed, 156 s
+  FAIL  electrical   7 of 13 items passed, 157 s
+          fail slew/func/SS: 168 pins over; worst u_back/rx_data[21]$_DFF_P_/D 1.037 ns (at most 0.32)
+          fail slew/func/TT: 83 pins over; worst u_back/rx_data[21]$_DFF_P_/D 0.9877 ns (at most 0.32)
+          fail slew/func/FF: 62 pins over; worst u_back/rx_data[21]$_DFF_P_/D 0.9616 ns (at most 0.32)
+  FAIL  slack        29 of 30 items passed, 157 s
+          fail setup/func/SS: -0.044702 ns (at least 0), inv_valid to u_back/ahead$_SDFF_PN0_/D; 5 of 11353 endpoints miss
+  FAIL  clocks       14 of 16 items passed, 554 s
+          fail slew/func/TT: 114.01 ps (at most 60), bank_rst_n[0]$_DFF_P_/CLK; 2 of 5193 pins over
+
+(the shift mode's slew lines repeat the functional ones). Hold at FF was +3.8 ps. The first check
+of signoff_run1 at 2b5243d had 421 slew pins at SS; mmu_r20's had 404.
+
+Among the 168 slew pins at SS are 24 ``u_back/rx_data`` register inputs, each the one load of its
+net (up to 1.037 ns), which the first ECO round moved behind a buffer each (FLW-0987, 138 nets
+split in all), and the ends of 29 nets that the ECO left alone as edge nets (FLW-0985). Those
+read in the database are nets between long-wire buffers that the repair after global routing put
+at both ends of a run of about 166 um along the die's top edge over u_bank1 (for example ``u_back/wire13442`` at 185.8,
+208.6 um driving ``u_back/wire13441`` at 353.7, 212.6 um: 0.456 ns at its end). The flow gives the
+wider spacing of the edge nets (EDGE_SPACED, three times the minimum) only to the nets that are
+along the edge when global routing starts, six here, so these 29 new nets were routed at minimum
+spacing, while the ECO, which finds the edge nets again, kept them out of its repair (FLW-0985: 29
+nets left). The first ECO round's global routing found all 40 and gave each the wider spacing
+(FLW-0940), the cure that mmu_r26 found for nets along the edges (two thirds of their capacitance was
+coupling). The ECO's own estimate after its repair was setup +18.8 ps, hold +10.0 ps and 34 slew
+misses on unextracted new nets, and its clock step gave the two slow-edged registers under
+``clknet_3_6__leaf_clkroot_channel_net`` a leaf of their own (FLW-0975).
