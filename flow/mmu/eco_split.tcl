@@ -44,9 +44,15 @@ proc eco_slow_nets {limit_ps} {
 
 # Splits each listed net: with four loads or more, the farther half (by distance from the driver)
 # goes behind a buffer at its centre; with fewer, every load goes behind a buffer halfway between
-# the driver and the loads' centre. Nets with a dont_touch (the edge nets), clock nets and nets
-# without a single driving cell pin or partition pin are left. Returns the new buffers' names.
-proc eco_split_nets {items buffer} {
+# the driver and the loads' centre. Clock nets and nets without a single driving cell pin or
+# partition pin are left. Returns the new buffers' names.
+#
+# A net with a dont_touch is an edge net, whose run along the die's edge has no row for a buffer
+# on its way. Its loads more than edge_um from the driver go behind a buffer placed at the driver,
+# which then drives the run, and both nets keep the dont_touch. On make signoff's top at c857d50
+# two scan links ran about 170 um along the top edge from a flop's QN (u_back/u_queue/_01819_ and
+# u_core_reset/_1_, 0.422 and 0.374 ns at SS after the first round) and no round could reach them.
+proc eco_split_nets {items buffer {edge_um 20}} {
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
   set added {}
@@ -55,10 +61,11 @@ proc eco_split_nets {items buffer} {
     lassign $item name pin slew
     set net [get_nets -of_objects [get_pins $pin]]
     set dbnet [sta::sta_to_db_net $net]
-    if {$dbnet eq "NULL" || [$dbnet getSigType] ne "SIGNAL" || [$dbnet isDoNotTouch]} {
-      utl::info FLW 985 "Split: $name left ([expr {$dbnet eq "NULL" ? "no net" : "clock, supply or dont_touch"}])."
+    if {$dbnet eq "NULL" || [$dbnet getSigType] ne "SIGNAL"} {
+      utl::info FLW 985 "Split: $name left ([expr {$dbnet eq "NULL" ? "no net" : "clock or supply"}])."
       continue
     }
+    set edge [$dbnet isDoNotTouch]
     set drivers {}
     set loads {}
     foreach sta_pin [get_pins -of_objects $net] {
@@ -78,7 +85,16 @@ proc eco_split_nets {items buffer} {
       lassign $load - pin_name x y
       list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $pin_name $x $y
     }]]
-    if {[llength $loads] >= 4} {
+    if {$edge} {
+      set reach [expr {$edge_um * $dbu}]
+      set moved [lmap load $loads {expr {[lindex $load 0] > $reach ? $load : [continue]}}]
+      if {![llength $moved]} {
+        utl::info FLW 990 "Split: edge net $name left (no load beyond $edge_um um)."
+        continue
+      }
+      set centre_x $driver_x
+      set centre_y $driver_y
+    } elseif {[llength $loads] >= 4} {
       set moved [lrange $loads [expr {[llength $loads] / 2}] end]
       set centre_x [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 2}]] / double([llength $moved])}]
       set centre_y [expr {[tcl::mathop::+ {*}[lmap load $moved {lindex $load 3}]] / double([llength $moved])}]
@@ -92,6 +108,9 @@ proc eco_split_nets {items buffer} {
     set load_pins [get_pins [lmap load $moved {lindex $load 1}]]
     incr index
     set before [llength [$block getInsts]]
+    if {$edge} {
+      unset_dont_touch $net
+    }
     insert_buffer -buffer_cell $buffer -net $net -load_pins $load_pins \
       -location [list [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]] \
       -buffer_name eco_split_$index -net_name eco_split_net_$index
@@ -99,6 +118,10 @@ proc eco_split_nets {items buffer} {
       $name $slew $pin [llength $moved] [llength $loads] [expr {$centre_x / $dbu}] [expr {$centre_y / $dbu}]]
     if {[llength [$block getInsts]] == $before} {
       utl::error FLW 988 "Split: no buffer was added on $name."
+    }
+    if {$edge} {
+      set_dont_touch $net
+      set_dont_touch [get_nets -of_objects [lindex $load_pins 0]]
     }
     lappend added eco_split_$index
   }
