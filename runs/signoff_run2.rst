@@ -76,6 +76,51 @@ every L2 request, lookup response and ``inv_done``, over all thirteen bench runs
   states neither the start order nor a bound on the wait, so no test can be derived from it. This
   is listed as a weakness of the specification, not tested.
 
+The walker's own draw leaves four survivors (26 of 30 caught, in every walker run of this
+record). Each was applied by hand to a copy of the RTL (the cells named by the check's notes,
+found again by elaborating the walker with Yosys and drawing with the check's seed) and run
+through all twelve bench runs with a monitor that logs every transfer at the top's ports, the
+logs compared with the unmutated design's. No test was added to the bench in this record.
+
+.. list-table:: The walker's surviving mutants
+   :header-rows: 1
+
+   * - Survivor
+     - Port logs against the design
+     - Finding
+   * - 0, ``level`` bit 0 of engine 1 inverted on an update that does not advance
+     - identical in 12 of 12 runs
+     - equivalent by reading: the flipped updates are followed by a reload of ``level`` at
+       START, by the end of the walk, or by a second flip (a compare-and-swap's leaf update
+       and its response) before ``level`` is read; no formal proof was run
+   * - 1, ``sweep_turn`` never set
+     - differ in 8 of 12 runs
+     - probes always go before a sweep; in ``walker,walk_cache_span`` the walks restarted by a
+       partition invalidation read at cycles 10771 to 10777, not 10898 to 10910 (667 L2 reads
+       in the run against 776); every bench check passes, since the specification leaves this
+       order free and the bench counts reads only after ``wait_inv_done``
+   * - 7, one span bit inverted in way 0's compare of prefix bit 31 in the leaf row
+     - identical in 12 of 12 runs
+     - equivalent in function: it differs only for spans of 37 or 39, and the leaf macro holds
+       spans of 1 to 9 (rows cleared after reset)
+   * - 30, bit 2 of ``~alloc_grant`` stuck at 1 in ``alloc_spare``
+     - differ in 2 of 12 runs
+     - with engine 2 the only idle engine, ``wr_ready`` is high in consecutive cycles, against
+       Partition boundaries (Walker: with one engine left it is high in every second
+       cycle); the top's miss queue never offers two requests back to back, so at the top only a
+       walk start moves (engine 2's L2 request at cycle 2083, not 2087, in ``invalidate,review``);
+       a scratch monitor on ``u_walker``'s ports (``wr_ready`` high with every engine taken)
+       fails in 12 of 12 runs with the mutant and in none without
+
+A scratch test that looks up a warm region while a 1 GB address invalidation of the same process
+sweeps the walk cache told survivor 1 apart (4 L2 reads against the 1 allowed, on 3 lookups), but
+only at one alignment of its delays; at another the design also read 4 times. Its trace showed
+why: ``covered`` in the walk cache compares only the partition and process IDs, so during an
+address invalidation every walk-cache hit of that process is dropped as a miss, where the
+specification (Invalidation) drops only hits on entries that the invalidation covers.
+Results stay correct; the cost is extra L2 reads. This is listed in ``signoff/pending``
+(``walk_cache_cover``).
+
 Partitions
 ----------
 

@@ -207,4 +207,16 @@ signoff_run2). What is open on main:
   walk-cache leaf macro's chip enable held high) changes no port trace in
   any bench run, and the other (walk starts taken by fixed priority) changes
   only the order of walk starts, which the specification does not state
-  (record of signoff_run2).
+  (record of signoff_run2);
+- four mutants of the walker's draw that the bench does not catch (26 of
+  30 caught): two change no port trace in any bench run and are
+  equivalent by reading (a level bit flipped only where it is reloaded or
+  flipped back, a span compare for spans the leaf macro never holds); one
+  (probes always before a walk-cache sweep) changes only the L2 read order,
+  which the specification leaves free; and one (a spare-engine term stuck)
+  lets `wr_ready` rise in consecutive cycles against Partition boundaries
+  (Walker), seen only at the walker's own ports, for which the bench has no
+  monitor yet; a scratch monitor there catches it in every run (record of
+  signoff_run2);
+- during an address invalidation the walk cache drops every hit of the
+  invalidation's process, not only covered entries (`walk_cache_cover`).
