@@ -312,3 +312,38 @@ nets left). The first ECO round's global routing found all 40 and gave each the 
 coupling). The ECO's own estimate after its repair was setup +18.8 ps, hold +10.0 ps and 34 slew
 misses on unextracted new nets, and its clock step gave the two slow-edged registers under
 ``clknet_3_6__leaf_clkroot_channel_net`` a leaf of their own (FLW-0975).
+
+First ECO round
+---------------
+
+The first round (06:50 to 09:04: ECO 3 minutes, global routing, detailed routing 1 h 39 min to
+no violations and 454,434 um of wire, finishing) put 113 hold buffers and 138 split buffers in,
+and the check before the second round (step mmu-check2, 09:14) said::
+
+  PASS  placement    4 of 4 items passed, 20 s
+  PASS  parasitics   3 of 3 items passed, 152 s
+  FAIL  electrical   11 of 13 items passed, 152 s
+          fail slew/func/SS: 8 pins over; worst u_core_reset/first_n$_DFF_P_/SI 0.4223 ns (at most 0.32), u_back/u_queue/_32878_/A 0.402 ns (at most 0.32)
+  FAIL  slack        29 of 30 items passed, 153 s
+          fail setup/func/SS: -0.012603 ns (at least 0), u_inv/wi_size[1]$_DFFE_PP_/QN to u_back/cmd_data[17]$_DFFE_PP_/D; 1 of 11353 endpoints miss, by 0.0126 ns in all
+  PASS  clocks       16 of 16 items passed, 579 s
+
+Hold at FF was +0.9 ps. The clock slew misses and the 29 edge nets without their spacing were
+gone. Six of the eight slew pins lie on two edge nets, scan links that run about 170 um along the
+top edge: ``u_back/u_queue/_01819_`` from ``entry_key[0][514]``'s QN at (353.7, 202.6) um to
+``u_core_reset/first_n``'s SI at (183.1, 210.7) um, whose QN pin itself and three loads beside it
+are over too (0.402 ns), and ``u_core_reset/_1_`` from ``second_n`` at (185.0, 210.5) um to
+``entry_key[2][247]``'s SI at (355.8, 205.9) um (0.374 ns). Both already had the wider spacing,
+and the ECO keeps every edge net out of its repair and its splits, so no further round could
+have reached them (the threshold swaps alone would have been left).
+
+The split now takes an edge net's loads more than 20 um from its driver behind a buffer placed
+at the driver, where there are rows, and keeps both nets out of the repair (be00f3b). Tried on
+the first round's result in a work folder of its own, the ECO alone: 14 nets split instead of 12,
+the two edge nets among them, with ``BUFx12f`` buffers legalised at (353.8, 204.8) and (185.0,
+210.7) um beside their drivers, each driving the run and its one far SI; estimate after the
+repair setup +29.3 ps, hold +11.3 ps, 11 misses on unextracted new nets (12 without the change).
+The second round, started at 09:14 with the script before the change, was stopped at 09:36 in
+global routing, and ``make signoff`` was started again at be00f3b, so the second round runs with
+the new split. It was in its routing when this record was last written; its result, the later
+rounds, the top's sign-off, ``make checks`` and ``make handoff`` are not in this record.
