@@ -19,10 +19,13 @@ on this machine (record of signoff_run2) rebuilt the bank and the walker as
 bank_r13 and walker_r9: the bank's full sign-off run says **SIGNOFF PASS**
 (28 passed, setup +4.8 ps, hold +6.0 ps), and the walker's says **SIGNOFF PASS** (28 passed, setup +32.2 ps,
 hold +7.1 ps).
-The top at the new RTL needs a layout of its own, and its flow was still
-running at the last commit of that run's record, so **the design is not
-signed off at this commit**: the top at c857d50 has no sign-off run, and
-the project's own checks have not run on its layout (`top_checks`). The top's
+The top at the new RTL needs a layout of its own. Its flow has routed it
+with no violations, and its first ECO round left 8 slew pins at SS (six on
+two scan links along the top edge, which the ECO could not reach until
+be00f3b) and setup at -12.6 ps; its second round was running at the last
+commit, so **the design is not signed off at this commit**: the top at
+c857d50 has no sign-off run, and the project's own checks have not run on
+its layout (`top_checks`). The top's
 last layout, mmu_r31, holds the RTL before c857d50; its release run said
 **SIGNOFF PASS** (30 passed), and its figures in the table below are marked
 so. The open items and their figures are listed in `signoff/pending` and
@@ -73,9 +76,9 @@ bench, coverage and mutants through `signoff`, the bank's parity and
 multiple-hit proof, takes the bank through global placement with its
 constraint, macro, supply and plan checks, and runs the early sign-off of
 every level. The long steps run side by side. It prints `N passed, N
-failed`; on a clean clone of commit 1b10843 with an empty HOME and
-NUM_CORES=4 it gave 8 passed, 0 failed in 16.5 minutes (991 s), beside make
-signoff's clock tree step of the top and a release run of the bank.
+failed`; on a clean clone of commit bf3479f with an empty HOME and
+NUM_CORES=4 it gave 8 passed, 0 failed in 14.6 minutes (873 s), beside
+make signoff's detailed routing of the top's first ECO round.
 
 `signoff` is a tool the project needs: it is installed on the machine, not
 in this repository, and only its SIGNOFF PASS counts as signed off.
@@ -121,6 +124,13 @@ each net with a standard cell's input over 280 ps at SS (40 ps under the
 limit) has its farther loads moved behind a buffer, and the partitions'
 input pins are held to 320 ps, the largest slew of their views' tables
 (flow/mmu/eco_split.tcl). Two such rounds cleared every slew pin (mmu_r31).
+An edge net gets no split on its way, since no row lies along it, but since
+be00f3b its loads more than 20 um from the driver go behind a buffer at the
+driver: on make signoff's top at c857d50 two scan links along the top edge
+were over the limit after the first round, and no round could reach them
+(record of signoff_run2). Buffers that the repair after global routing
+adds along an edge get the edge nets' wider spacing only in the next
+round's routing (29 such nets in that top's first check).
 Left open at the top: the partitions' clock pins, later than the
 specification's 170 ps on mmu_r31 (187.2 to 194.5 ps), which needs the top's
 own tree moved earlier with them (record of mmu_r30; a first trial,
