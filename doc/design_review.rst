@@ -88,7 +88,7 @@ Second review
      - make model, bench run directed (process-table root change and a process invalidation), bench run walker (a ``PTCR`` write alone clears the cache, one that changes no used field keeps it)
    * - A walk that started during an invalidation used a walk-cache entry about to be removed and filled a set that the sweep had passed.
      - serious
-     - A walk-cache hit that the invalidation covers is a miss until the walk cache has finished.
+     - A walk-cache hit of the invalidated IDs is a miss until the walk cache has finished (specification, Invalidation).
      - make model, bench run invalidate (lookups starting in each cycle around an invalidation over a flipped leaf table)
    * - A stream of address invalidations restarted one walk forever.
      - serious

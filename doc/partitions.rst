@@ -204,8 +204,8 @@ restarts like the others. On the same edge process, partition and
 all-invalidations clear the matching process-table cache entries. A marked
 walk installs nothing that it has read. If it has a read outstanding, it
 waits for the response and drops it, and then restarts at the process-table
-lookup. Until the walk cache has finished the invalidation, a walk-cache hit
-that the invalidation covers is treated as a miss, and an address
+lookup. Until the walk cache has finished the invalidation, walk-cache hits
+are treated as misses as the specification (Invalidation) states, and an address
 invalidation removes every walk-cache entry whose range overlaps the
 page's.
 

@@ -406,8 +406,10 @@ lookup. ``wi_hold`` is high from the first such restart until every
 restarted walk has sent its result, and since it holds ``inv_ready`` low, a
 walk is restarted at most once.
 
-Until the walk cache has finished an invalidation, a walk-cache hit on an
-entry that the invalidation covers is treated as a miss. An address
+Until the walk cache has finished an invalidation, a walk-cache hit is
+treated as a miss when the invalidation covers the walk's partition ID and,
+for address and process invalidations, its process ID, so during an address
+invalidation every hit of its process walks the tables again. An address
 invalidation removes every walk-cache entry whose range overlaps the range
 of the page, entries for larger regions around it and smaller regions inside
 it alike, visiting each set of each macro that can hold such an entry.
@@ -1136,7 +1138,7 @@ requires the failure listed below.
    * - After a process invalidation a restarted walk hits the old process-table cache entry.
      - The matching process-table cache entries are cleared on the edge that marks the walks.
    * - A walk restarted by an invalidation hits the walk-cache entry that the invalidation is about to remove.
-     - Covered walk-cache hits are misses until the walk cache has finished.
+     - Walk-cache hits of the invalidated IDs are misses until the walk cache has finished (Invalidation).
    * - A walk result ahead of the invalidation waits in the return queue and leaves after ``inv_done``.
      - ``inv_done`` waits for the results that were in the return queues when the banks finished.
    * - A second invalidation marks a walk that the first one restarted.

@@ -212,7 +212,7 @@ signoff_run2). What is open on main:
   bank, the walker and mmu_r31, each on its database on record
   (`release_runs`);
 - the specification's mismatches with the RTL (`walk_cache_state`,
-  `walk_start_sweep`) and the bank's test pin side (`bank_test_pins`).
+  `walk_start_sweep`) and the bank's test pin side (`bank_test_pins`);
 - two mutants of the top's draw that the bench does not catch: one (the
   walk-cache leaf macro's chip enable held high) changes no port trace in
   any bench run, and the other (walk starts taken by fixed priority) changes
@@ -227,6 +227,4 @@ signoff_run2). What is open on main:
   lets `wr_ready` rise in consecutive cycles against Partition boundaries
   (Walker), seen only at the walker's own ports, for which the bench has no
   monitor yet; a scratch monitor there catches it in every run (record of
-  signoff_run2);
-- during an address invalidation the walk cache drops every hit of the
-  invalidation's process, not only covered entries (`walk_cache_cover`).
+  signoff_run2).
