@@ -344,6 +344,45 @@ the two edge nets among them, with ``BUFx12f`` buffers legalised at (353.8, 204.
 210.7) um beside their drivers, each driving the run and its one far SI; estimate after the
 repair setup +29.3 ps, hold +11.3 ps, 11 misses on unextracted new nets (12 without the change).
 The second round, started at 09:14 with the script before the change, was stopped at 09:36 in
-global routing, and ``make signoff`` was started again at be00f3b, so the second round runs with
-the new split. It was in its routing when this record was last written; its result, the later
-rounds, the top's sign-off, ``make checks`` and ``make handoff`` are not in this record.
+global routing, and ``make signoff`` was started again at be00f3b, so the second round ran with
+the new split.
+
+Second and third ECO rounds
+---------------------------
+
+The second round (09:36 to 11:37: global routing 17 min, detailed routing 1 h 36 min to no
+violations and 455,463 um of wire, finishing) started from setup -12.6 ps, hold +0.9 ps and 15
+slew and capacitance misses on the ECO's own reading (FLW-0950), split 14 nets (FLW-0987), the two
+edge scan links among them (``u_back/u_queue/_01819_`` behind a buffer at (353.7, 202.6) um,
+``u_core_reset/_1_`` at (185.0, 210.5) um), and changed 36 cells and no clock net (FLW-0951). The
+check before the third round (step mmu-check3) said::
+
+  PASS  placement    4 of 4 items passed, 15 s
+  PASS  parasitics   3 of 3 items passed, 120 s
+  FAIL  electrical   11 of 13 items passed, 120 s
+          fail slew/func/SS: 1 pins over; worst wire8977/A 0.3309 ns (at most 0.32)
+          fail slew/shift/SS: 1 pins over; worst wire8977/A 0.3309 ns (at most 0.32)
+  PASS  slack        30 of 30 items passed, 120 s
+  PASS  clocks       16 of 16 items passed, 426 s
+
+with setup +20.7 ps at SS and hold +11.2 ps at FF (+27.1 ps at TT, +46.5 ps at SS). The one pin
+left is a long-wire buffer's input on ``u_back/_0630_``. The third round split that net and four
+others (FLW-0987: 5 nets, 19 cells new, resized or moved, no clock net) and routed to no
+violations (global routing 12 min, detailed routing 1 h 36 min, 455,718 um). The session ended
+while its final report was being written (13:45); the next session wrote the final report, the
+GDS and the renamed netlist again from the round's filled database with the same steps of the
+ECO's make target (15:03 to 15:11), made it the top's (``make top-eco-take``) and stamped the
+round, and ``make signoff`` went on at 9aa1f9b, whose changes since be00f3b touch only documents
+and records.
+
+The check after the third round (step mmu-check4, 15:11 to 15:20) said::
+
+  PASS  placement    4 of 4 items passed, 20 s
+  PASS  parasitics   3 of 3 items passed, 159 s
+  PASS  electrical   13 of 13 items passed, 159 s
+  PASS  slack        30 of 30 items passed, 160 s
+  PASS  clocks       16 of 16 items passed, 505 s
+  figures: ... cell_area_um2=5279.7 period_ns=1.111 setup_slack_ns=0.020378 hold_slack_ns=0.014637
+
+so rounds 4 to 7 (the threshold swaps among them) were skipped, and the top's full sign-off run
+(step mmu-signoff, eight jobs, ``--record``) started at 15:20.
