@@ -1,19 +1,19 @@
 name,figure,value
 mmu,bench_hit_latency_cycles,7
 mmu,bench_lookups_per_kcycle,2000
-mmu,cell_area_um2,5394.75
+mmu,cell_area_um2,5279.72
 mmu,core_area_um2,95442.4
 mmu,die_area_um2,96893
 mmu,excepted_endpoints,216
 mmu,exceptions,10
-mmu,hold_slack_ns,0.010447
+mmu,hold_slack_ns,0.014637
 mmu,max_delays_ns,3.333
 mmu,period_ns,1.111
-mmu,power_mw,139.21
-mmu,setup_slack_ns,0.026426
-mmu,synth_cells,32513
-mmu,timed_endpoints,23498
-mmu,wire_length_um,481124
+mmu,power_mw,139.489
+mmu,setup_slack_ns,0.020378
+mmu,synth_cells,32305
+mmu,timed_endpoints,23490
+mmu,wire_length_um,455719
 mmu_bank,bench_hit_latency_cycles,7
 mmu_bank,bench_lookups_per_kcycle,2000
 mmu_bank,cell_area_um2,2522.33
