@@ -13,7 +13,9 @@
 # to repair leaves the database as it is). The top gets up to four ECO rounds, the threshold swaps
 # and two more rounds, as mmu_r25 to mmu_r31 had; before each, sign-off's timing groups run on
 # the routed top (parasitics, slack, electrical, clocks and placement), and once they all pass the
-# rounds left are skipped (scripts/signoff_clean.py reads the report). A sign-off run that fails
+# rounds left are skipped (scripts/signoff_clean.py reads the report). Then the clock buffers of
+# the top's registers that flat timing finds after the specification's window get faster threshold
+# variants (step mmu-clock). A sign-off run that fails
 # does not stop the rest; the target fails at the end if any sign-off run or check failed, and
 # prints each one's status.
 #
@@ -115,9 +117,22 @@ $(call step,mmu-eco$(1)): $(call step,mmu-check$(1))
 endef
 $(foreach n,$(SIGNOFF_TOP_ROUNDS),$(eval $(call top_round,$(n))))
 
+# After the rounds: flat timing at SS across the levels on sign-off's parasitics of the top as it
+# stands and of the partitions' runs (its exit status is not read here, since the check runs again
+# in make checks), then threshold swaps on the clock buffers of the top's registers that it finds
+# later than ECO_CLOCK_LATEST (flow/mmu/eco_clock_vt.tcl); no cell moves and no wire changes.
+$(call step,mmu-clock): $(call step,mmu-eco$(lastword $(SIGNOFF_TOP_ROUNDS))) $(call step,bank-signoff) $(call step,walker-signoff)
+	signoff run signoff/mmu.toml --only parasitics --out $(BUILD)/signoff/mmu -D work=$(BUILD)/flow/mmu -j $(SIGNOFF_JOBS_mmu) > $(call step_log,mmu-clock) 2>&1
+	rm -f $(BUILD)/checks/flat/func_SS/insertion.txt
+	-$(signoff_make) --no-print-directory checks-flat CORNER=SS >> $(call step_log,mmu-clock) 2>&1
+	test -s $(BUILD)/checks/flat/func_SS/insertion.txt
+	$(call step_make,mmu-clock-eco,top-eco-clock-vt-copy NUM_CORES=$(SIGNOFF_TOP_CORES)) && \
+	  $(signoff_make) --no-print-directory top-eco-take
+	echo eco > $@
+
 # the top's full sign-off, recorded, once both partitions' runs have ended (its levels check reads
 # their reports)
-$(call step,mmu-signoff): $(call step,mmu-eco$(lastword $(SIGNOFF_TOP_ROUNDS))) $(call step,bank-signoff) $(call step,walker-signoff)
+$(call step,mmu-signoff): $(call step,mmu-clock) $(call step,bank-signoff) $(call step,walker-signoff)
 	signoff run signoff/mmu.toml --out $(BUILD)/signoff/mmu -D work=$(BUILD)/flow/mmu -j $(SIGNOFF_JOBS_mmu) --record > $(call step_log,mmu-signoff) 2>&1; echo $$? > $@
 
 # the project's checks, on the final layouts and sign-off's parasitics

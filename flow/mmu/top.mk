@@ -32,7 +32,7 @@ MMU_ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   LOG_DIR=$(MMU_WORK)/logs REPORTS_DIR=$(MMU_WORK)/reports OBJECTS_DIR=$(MMU_WORK)/objects NUM_CORES=$(NUM_CORES) \
   DONT_USE_CELLS='$(MMU_DONT_USE)' MMU_PORT_STUBS='$(MMU_PORT_STUBS)' $(MMU_VIEW_VARS)
 
-.PHONY: top-eco top-eco-vt top-eco-vt-copy top-eco-reroute top-eco-reroute-steps top-eco-take top-finish top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-picture top-cells-picture top-routing-picture top-clean
+.PHONY: top-eco top-eco-vt top-eco-vt-copy top-eco-clock-vt top-eco-clock-vt-copy top-eco-reroute top-eco-reroute-steps top-eco-take top-finish top-synth top-floorplan top-place top-cts top-grt top-route top-final top-early top-picture top-cells-picture top-routing-picture top-clean
 
 # without the partitions' views, synthesis stops at the netlist, which the early checks take
 top-synth: $(MMU_PORT_STUBS)
@@ -145,6 +145,27 @@ top-eco-vt-copy:
 	rm -rf $(MMU_ECO_WORK)
 	cp -a $(MMU_WORK) $(MMU_ECO_WORK)
 	$(MAKE) --no-print-directory top-eco-vt MMU_WORK=$(MMU_ECO_WORK)
+
+# Clock-leaf threshold swaps on the routed top (flow/mmu/eco_clock_vt.tcl) for the top's registers
+# that flat timing at SS (make checks-flat CORNER=SS) finds later than ECO_CLOCK_LATEST ps, against
+# a sign-off run's parasitics; the final report, GDS and netlist are then written again from the
+# filled database (make top-eco-clock-vt MMU_WORK=... MMU_ECO_SPEF=...)
+ECO_CLOCK_LATEST ?= 500
+ECO_CLOCK_ARRIVALS ?= $(CURDIR)/$(BUILD)/checks/flat/func_SS/insertion.txt
+top-eco-clock-vt:
+	test -s $(ECO_CLOCK_ARRIVALS)
+	$(MMU_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mmu/eco_clock_vt.tcl RUN_LOG_NAME_STEM=eco_clock_vt \
+	  ECO_SPEF_SLOW=$(MMU_ECO_SPEF)/SS.spef ECO_SPEF_FAST=$(MMU_ECO_SPEF)/FF.spef \
+	  ECO_CLOCK_LATEST=$(ECO_CLOCK_LATEST) ECO_CLOCK_ARRIVALS=$(ECO_CLOCK_ARRIVALS)
+	rm -f $(MMU_RESULTS)/6_final.odb $(MMU_RESULTS)/6_final.sdc $(MMU_RESULTS)/6_final.gds $(MMU_RESULTS)/6_final.v
+	$(MMU_ORFS) do-6_final.sdc do-6_report do-gds
+	$(MMU_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/mmu/rename_nets.tcl RUN_LOG_NAME_STEM=rename_nets
+
+# the same swaps in a copy of the top's work folder, which top-eco-take then makes the top's
+top-eco-clock-vt-copy:
+	rm -rf $(MMU_ECO_WORK)
+	cp -a $(MMU_WORK) $(MMU_ECO_WORK)
+	$(MAKE) --no-print-directory top-eco-clock-vt MMU_WORK=$(MMU_ECO_WORK)
 
 # the ECO's work folder becomes the top's (the one before is kept beside it, as MMU_WORK.before)
 top-eco-take:
