@@ -386,3 +386,51 @@ The check after the third round (step mmu-check4, 15:11 to 15:20) said::
 
 so rounds 4 to 7 (the threshold swaps among them) were skipped, and the top's full sign-off run
 (step mmu-signoff, eight jobs, ``--record``) started at 15:20.
+
+Full sign-off of the top after the third round
+----------------------------------------------
+
+The top's full run (step mmu-signoff, ``-j 8 --record``, 15:20 to 16:33; drc the longest check at
+3,914 s) said::
+
+  PASS  lock, design, placement, grid, size, structure, equiv (428 s), bench (812 s), electrical,
+        parasitics, slack, corners, crossings, power, routing, macros, gatesim (24 of 24), ir,
+        coverage, clocks, constrained, exceptions, sdc, lvs, rtl (1,822 s), mutants (2,330 s),
+        drc (3,914 s), levels, goals
+  figures: bench_lookups_per_kcycle=2000 bench_hit_latency_cycles=7 synth_cells=32305
+           die_area_um2=96893 core_area_um2=95442 cell_area_um2=5279.7 wire_length_um=4.5572e+05
+           power_mw=139.49 period_ns=1.111 setup_slack_ns=0.020378 hold_slack_ns=0.014637
+  SIGNOFF PASS mmu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Its report is kept outside the build folder (/var/cache/pumlumon/full4/signoff_mmu_c857d50_pass),
+and its figures went into runs/signoff.csv. The project's checks then ran on it (step checks)::
+
+  PASS floorplan: partitions, channels, top pins and partition utilization keep to the plan
+  PASS slvt: 15.6% SLVT over all levels, every level at most 32%
+  PASS xprop: every control output of mmu is known in 64 cycles after each reset (6:2, 32:16 cycles)
+  PASS scan mmu_bank: 4 chains, 2851 flops, longest 713, every chain shifts its pattern
+  PASS scan mmu_walker: 6 chains, 3219 flops, longest 537, every chain shifts its pattern
+  PASS scan mmu: 29 chains, 19816 flops, longest 847, every chain shifts its pattern
+  FAIL skew 102.9 ps is over 100 ps
+  FAIL flat func SS: 1 faults
+
+Flat timing at SS (setup +4.8 ps, hold +31.6 ps) put the latest register at 508.0 ps
+(``u_back/rx_port[2]`` and ``u_back/rx_data[203]``, on one leaf of the column region's tree) and
+the earliest clock pin at 405.1 ps (u_bank0's SRAMs): 102.9 ps of skew against the specification's
+100 ps (Clock tree). Only four of the top's 5,077 clk registers were later than 500 ps (those two
+and ``bank_rst_n[0]`` and ``[2]`` at 504.4 and 504.5 ps, behind the ECO's own delay buffers), and
+the partitions' clock pins arrived at 147.4 ps (u_walker), 147.6 to 147.7 ps (u_bank0, u_bank2)
+and 152.8 to 152.9 ps (u_bank1, u_bank3). The make target stops at the first failing flat corner,
+so FF was run by hand on the same layout (``make checks-flat CORNER=FF``): PASS, setup +230.2 ps,
+hold +8.3 ps, insertion at most 330.6 ps, skew 69.6 ps.
+
+A threshold swap of a clock buffer changes neither outline nor pins, so it needs no new routing
+(94ba709: flow/mmu/eco_clock_vt.tcl, step mmu-clock after the last round). It walks up from the
+clock pin of each of the top's registers that flat timing at SS finds later than 500 ps, swapping
+each buffer to its next faster threshold variant while the register is late, above the leaf only
+where the net drives that one buffer. On a copy of the signed-off database, against its sign-off
+parasitics: ``clkbuf_leaf_25_clkroot_column_net`` BUFx24 L to SL took the two u_back registers
+from 508.0 to 496.7 ps; ``clkbuf_delay_013912`` (BUFx24) and ``clkbuf_late_1`` (BUFx6f) L to SL took
+the two bank_rst_n registers from 504.4 to 493.9 ps; the top's own setup (+20.4 ps) and hold
+(+14.6 ps) did not move. ``make signoff`` was started again at 94ba709 (16:49), so the top's
+sign-off and the checks run again on the swapped layout.
