@@ -9,7 +9,7 @@ mmu,exceptions,10
 mmu,hold_slack_ns,0.014637
 mmu,max_delays_ns,3.333
 mmu,period_ns,1.111
-mmu,power_mw,139.489
+mmu,power_mw,139.508
 mmu,setup_slack_ns,0.020378
 mmu,synth_cells,32305
 mmu,timed_endpoints,23490
