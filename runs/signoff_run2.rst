@@ -434,3 +434,58 @@ from 508.0 to 496.7 ps; ``clkbuf_delay_013912`` (BUFx24) and ``clkbuf_late_1`` (
 the two bank_rst_n registers from 504.4 to 493.9 ps; the top's own setup (+20.4 ps) and hold
 (+14.6 ps) did not move. ``make signoff`` was started again at 94ba709 (16:49), so the top's
 sign-off and the checks run again on the swapped layout.
+
+Clock step, final sign-off and checks
+-------------------------------------
+
+The step mmu-clock (16:49 to 17:05) ran sign-off's parasitics on the top, flat timing at SS
+(the same 102.9 ps of skew) and the swaps, with the same result as on the copy: three buffers L
+to SL, the four registers at 493.9 to 496.7 ps, the top's own setup +20.4 ps and hold +14.6 ps.
+The top's full run on the swapped layout (step mmu-signoff, ``-j 8 --record``, 17:05 to 18:25;
+drc 4,819 s) said::
+
+  PASS  lock, design, placement, size, grid, structure, equiv (479 s), crossings, parasitics,
+        electrical, slack, corners, bench (1,051 s), coverage, macros, routing, power,
+        gatesim (24 of 24), ir, clocks, exceptions, constrained, sdc, lvs (1,836 s),
+        rtl (2,201 s), mutants (2,229 s), drc (4,819 s), levels, goals
+  figures: bench_lookups_per_kcycle=2000 bench_hit_latency_cycles=7 synth_cells=32305
+           die_area_um2=96893 core_area_um2=95442 cell_area_um2=5279.7 wire_length_um=4.5572e+05
+           power_mw=139.51 period_ns=1.111 setup_slack_ns=0.020378 hold_slack_ns=0.014637
+           timed_endpoints=23490 exceptions=10 excepted_endpoints=216 max_delays_ns=3.333
+  SIGNOFF PASS mmu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+Setup +20.4 ps at SS (+176.9 ps at TT, +227.9 ps at FF), hold +14.6 ps at FF (+28.7 ps at TT,
++45.6 ps at SS), the same in shift mode; port register skew at most 5.9 ps on ``clk`` (func, SS)
+and 1.6 ps on ``axi_clk``; clock-pin slew 32.5 ps at TT; static IR drop 1.58% on VDD (11.1 mV at
+u_bank1) and 1.35% on VSS; 0 DRC violations; 455,719 um of wire and 469,412 vias; 38,445 placed
+cells; coverage 100% of lines and 99.5% of branches; mutants 28 of 30 (control 20 of 20). The
+figures replace the earlier ones in runs/signoff.csv (only power changed against the run before
+the swaps: 139.49 to 139.51 mW). Then ``make checks`` (step checks, 18:25 to 18:39)::
+
+  PASS floorplan: partitions, channels, top pins and partition utilization keep to the plan
+  PASS slvt: 15.6% SLVT over all levels, every level at most 32%
+  PASS xprop: every control output of mmu is known in 64 cycles after each reset (6:2, 32:16 cycles)
+  PASS scan mmu_bank: 4 chains, 2851 flops, longest 713, every chain shifts its pattern
+  PASS scan mmu_walker: 6 chains, 3219 flops, longest 537, every chain shifts its pattern
+  PASS scan mmu: 29 chains, 19816 flops, longest 847, every chain shifts its pattern
+  PASS flat func SS: setup 4.8 ps, hold 31.6 ps, insertion at most 496.7 ps, skew 91.6 ps
+  PASS flat func FF: setup 230.2 ps, hold 8.3 ps, insertion at most 325.9 ps, skew 64.9 ps
+
+and ``make signoff`` ended with::
+
+  bank-signoff: pass SIGNOFF PASS mmu_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  walker-signoff: pass SIGNOFF PASS mmu_walker: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  mmu-signoff: pass SIGNOFF PASS mmu: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  checks: pass
+
+Flat timing at SS on the final layouts (the same figures as on the swapped copy): the partitions'
+clock pins at 147.4 ps (u_walker), 147.6 to 147.7 ps (u_bank0, u_bank2) and 152.8 to 152.9 ps
+(u_bank1, u_bank3), inside the specification's 140 to 170 ps; the top's clk registers at 432.3 to
+496.7 ps, its axi_clk registers at 429.8 to 433.2 ps, the banks' registers at 429.9 to 458.8 ps
+and their SRAMs at 405.1 to 419.6 ps, the walker's registers at 446.3 to 468.3 ps and its SRAMs at
+426.2 to 429.1 ps, all inside the 400 to 500 ps window; worst port slack +128.1 ps setup at SS
+(u_bank3) and +32.6 ps hold at FF (u_bank3) on the banks, +62.6 ps and +23.0 ps on the walker. At
+FF the partitions' pins arrive at 100.5 to 110.4 ps.
+
+The ECO scripts that earlier layouts needed and this one did not (``make top-eco``, the routed-ECO
+variant kept for comparison; the threshold swaps of round 5, skipped here) stay in the tree.
