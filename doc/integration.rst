@@ -14,16 +14,14 @@ mmu_r16; the scripts on main rebuild the partitions as bank_r13 and
 walker_r9, whose outlines, pins, macros and grids are those given here. The
 records of the rebuilt runs give each figure that differs on them.
 
-The top's RTL changed at c857d50 (the front end's credit count), and its
-layout at that commit is built by ``make signoff`` (run record make signoff
-at c857d50). Until that layout is signed off, the block is not signed off:
-its last signed-off layout, mmu_r31, holds the RTL before the change (its
-release run said SIGNOFF PASS, 30 passed), and the top's figures below come
-from mmu_r31 or earlier runs, which share the outline, pins, grid and
-partition placement of the new layout. In the same run the bank said
-SIGNOFF PASS in its full sign-off run on a layout that repeats bank_r13, and
-the walker said SIGNOFF PASS in its full run on a layout that repeats
-walker_r9.
+The block handed over is the layout that ``make signoff`` builds at
+c857d50 (run record make signoff at c857d50): the bank and the walker
+repeat bank_r13 and walker_r9, and the top was routed, given three ECO
+rounds and the clock buffer threshold swaps. Every level said SIGNOFF PASS
+in its full sign-off run there, and the project's checks (``make checks``)
+ran on those layouts. Figures named after that run come from it; the others
+come from earlier runs that share its outline, pins, grid and partition
+placement.
 
 Outlines
 --------
@@ -374,24 +372,23 @@ for each ``fakeram7_64x256``.
      - Run
    * - ``mmu``
      - 2.0%
-     - 0.79%
-     - 0.80%
-     - mmu_r16
+     - 1.58%
+     - 1.35%
+     - make signoff at c857d50, with both partitions' power counted
    * - ``mmu_bank``
      - 1.0%
-     - at most 0.36%
-     - at most 0.36%
-     - bank_r12
+     - 0.36%
+     - 0.24%
+     - make signoff at c857d50 (bank_r13)
    * - ``mmu_walker``
      - 1.0%
-     - not measured
-     - not measured
-     - walker_r8
+     - 0.32%
+     - 0.37%
+     - make signoff at c857d50 (walker_r9)
 
-The top's own cells draw 13.3 mW in the testbench's workload at TT, a
-figure that leaves out the partitions (mmu_r16). A bank draws 27.0 mW
-(bank_r12). The walker's power, and the block's with its partitions
-included, were not measured on these runs.
+In the testbench's workload at TT the block draws 139.5 mW with its
+partitions, each counted at its own run's figure: a bank 27.1 mW and the
+walker 18.7 mW (make signoff at c857d50).
 
 Clocks
 ------
@@ -419,8 +416,8 @@ central channel, and delays the top's own registers into the window.
      - Run
    * - partition clock pins, from the ``clk`` pin
      - 140 to 170 ps, equal for all five
-     - banks 190.4 to 194.5 ps, walker 187.2 ps (misses; pending ``partition_clock_pins``)
-     - mmu_r31, flat timing (``make checks-flat CORNER=SS``, sign-off's parasitics)
+     - banks 147.6 to 152.9 ps, walker 147.4 ps
+     - make signoff at c857d50, flat timing (``make checks-flat CORNER=SS``, sign-off's parasitics)
    * - bank tree, from its clock pin
      - 280 ps plus or minus 20
      - mean 281.8 ps, skew 21.6 ps
@@ -431,47 +428,28 @@ central channel, and delays the top's own registers into the window.
      - walker_r8 (walker_r9 repeats it through detailed routing)
    * - bank registers, SRAM clock pins
      - 400 to 500 ps
-     - 472.7 to 500.4 ps (u_bank1 and u_bank3 reach 500.4 ps), 447.9 to 461.2 ps
-     - mmu_r31, flat timing
+     - 429.9 to 458.8 ps, 405.1 to 419.6 ps
+     - make signoff at c857d50, flat timing
    * - walker registers, SRAM clock pins
      - 400 to 500 ps
-     - 485.1 to 507.1 ps (misses), 465.6 to 467.7 ps
-     - mmu_r31, flat timing
+     - 446.3 to 468.3 ps, 426.2 to 429.1 ps
+     - make signoff at c857d50, flat timing
    * - top registers, ``clk`` and ``axi_clk``
      - 400 to 500 ps
-     - 436.0 to 513.9 ps on ``clk`` (1,952 of 5,079 over 500 ps, mean 493.8 ps; misses), 478.5 to 486.1 ps on ``axi_clk``
-     - mmu_r31, flat timing
+     - 432.3 to 496.7 ps on ``clk``, 429.8 to 433.2 ps on ``axi_clk``
+     - make signoff at c857d50, flat timing
    * - insertion, skew
      - at most 595 ps, at most 100 ps
-     - 513.9 ps, 78.0 ps, and at FF 341.5 ps, 61.8 ps
-     - mmu_r31, flat timing (``CORNER=SS`` and ``CORNER=FF``)
+     - 496.7 ps, 91.6 ps, and at FF 325.9 ps, 64.9 ps
+     - make signoff at c857d50, flat timing (``CORNER=SS`` and ``CORNER=FF``)
 
-The top's own registers spread beyond the window (mmu_r16). In mmu_r14 the
-same spread already showed in the placement estimate right after the top's
-tree, so it comes from the tree builder and not from routing. At the top's
-sign-off the port register ``u_inv/wi_epn[1]`` is clocked 56.3 ps before
-the mean arrival of ``clk``, against at most 55.6 ps, and six of the top's
-register clock pins see up to 86.2 ps of slew at TT, against at most 60 ps
-(mmu_r16). On mmu_r20, with a tree for each region, the top's registers
-arrive at 477.5 to 584.5 ps at SS in flat timing, the partitions' registers
-and SRAMs at 443.9 to 504.7 ps, and flat skew is 140.7 ps at SS and 106.9 ps
-at FF; the port register skew is 53.8 ps and two register clock pins see
-100.5 ps of slew at TT. After its ECO round (mmu_r23) the top's registers
-arrive at 461.6 to 571.8 ps at SS, the partitions' registers and SRAMs at
-429.3 to 496.4 ps, flat skew is 142.5 ps at SS and 111.8 ps at FF, and the
-partitions' clock pins arrive at 171.8 to 188.3 ps at SS (make checks-flat).
-After the second round (mmu_r26) the top's registers arrive at 469.5 to
-539.6 ps at SS, the partitions' registers and SRAMs at 440.6 to 499.0 ps,
-flat skew is 99.0 ps at SS and 74.8 ps at FF, and the partitions' clock pins
-arrive at 180.3 to 189.0 ps at SS, later than the 170 ps of the tree window.
-On mmu_r29 the top's registers arrive at 445.6 to 525.6 ps at SS, the
-partitions' registers and SRAMs at 444.4 to 504.2 ps, flat skew is 81.2 ps
-at SS and 62.9 ps at FF, and the partitions' clock pins arrive at 183.2 to
-188.2 ps at SS (make checks-flat on mmu_r29's full sign-off SPEF). On
-mmu_r31 the top's registers arrive at 436.0 to 513.9 ps at SS, the
-partitions' registers and SRAMs at 447.9 to 507.1 ps, flat skew is 78.0 ps at
-SS and 61.8 ps at FF, and the partitions' clock pins arrive at 187.2 to
-194.5 ps at SS (make checks-flat on mmu_r31's full sign-off SPEF).
+The top's tree has a root for each region of its own registers, delayed
+into the window, and a branch of its own for the partitions' clock pins.
+After the routed top's ECO rounds, the clock buffers of the top's registers
+that flat timing at SS still finds after 500 ps are swapped to a faster
+threshold variant of the same outline (step mmu-clock of ``make signoff``);
+at c857d50 that took three buffers and four registers, whose latest arrival
+fell from 508.0 to 496.7 ps.
 
 Port budgets
 ------------
@@ -479,11 +457,11 @@ Port budgets
 A budget is the delay outside the level's boundary, counted from the clock
 arrival at the level's own registers. The constraints take the register
 nearest the mean arrival of each clock as the reference. On the routed top
-at SS the mean arrivals are 456.5 ps on ``clk`` and 441.9 ps on
-``axi_clk``, each midway between early and late, and the references are
-``u_back/u_queue/entry_key[2][326]`` and ``u_axi/ar_addr[8]`` (mmu_r16).
-Both may change with mmu_r17. The latest delay bounds setup and the
-earliest bounds hold.
+of make signoff at c857d50, in flat timing at SS before derating, the mean
+arrivals are 417.8 ps on ``clk`` and 398.9 ps on ``axi_clk``, each midway
+between early and late, and the references are
+``u_front/u_in0/skid_data[33]`` and ``u_axi/req_wdata[28]``. The latest
+delay bounds setup and the earliest bounds hold.
 
 .. list-table:: Budgets of ``mmu``
    :header-rows: 1
@@ -574,32 +552,28 @@ the following.
      - ``mmu_walker``
      - Run
    * - own setup at SS, ``func``
-     - +11.0 ps
-     - +32.5 ps
-     - bank_r12, walker_r8
+     - +4.8 ps
+     - +32.2 ps
+     - make signoff at c857d50 (bank_r13, walker_r9)
    * - own hold at FF, ``func``
+     - +6.0 ps
      - +7.1 ps
-     - +9.2 ps
-     - bank_r12, walker_r8
-   * - own hold in ``shift``
-     - +28.6 ps (SS)
-     - +9.2 ps
-     - bank_r12, walker_r8
+     - make signoff at c857d50 (bank_r13, walker_r9)
+   * - own hold in ``shift``, worst corner
+     - +8.3 ps (FF)
+     - +7.1 ps (FF)
+     - make signoff at c857d50 (bank_r13, walker_r9)
    * - worst port setup, flat at SS
-     - +63.6 ps (``u_bank3``)
-     - -25.8 ps
-     - mmu_r16
+     - +128.1 ps (``u_bank3``)
+     - +62.6 ps
+     - make signoff at c857d50, flat timing
    * - worst port hold, flat at FF
-     - +18.6 ps (``u_bank2``)
-     - +9.8 ps
-     - mmu_r16
+     - +32.6 ps (``u_bank3``)
+     - +23.0 ps
+     - make signoff at c857d50, flat timing
 
 Every bank port meets setup and hold in all four placements at both
-corners under the one bank constraint set. The walker's miss at SS is a
-path from ``u_walker/wd_id[0]`` through the back end's queue logic, of
-which the walker's own part (158 ps from its clock to the port) is within
-its budget, so the miss lies in the top (mmu_r16). The flat figures will
-change with mmu_r17.
+corners under the one bank constraint set, and so does every walker port.
 
 Constraints by mode
 -------------------
@@ -708,13 +682,11 @@ SRAMs are not accessed in shift mode and are not covered by scan.
    * - 28
      - top, ``axi_clk``
 
-The chains hold 19,818 flops, 713 or fewer in a bank chain, 537 or fewer in
-a walker chain and 847 or fewer in a chain of the top, traced from each
-``scan_in`` bit to its ``scan_out`` bit on the final layouts (mmu_r16,
-bank_r12, walker_r8). The shift simulation through every chain
-(``make checks-scan``) passes on the bank's and the walker's layouts of make
-signoff at c857d50 (4 and 6 chains); on the top it was last run on the
-placed top of mmu_r11 and has not been run on a later layout.
+The chains hold 19,816 flops, 713 or fewer in a bank chain, 537 or fewer in
+a walker chain and 847 or fewer in a chain of the top, counted by the shift
+simulation through every chain (``make checks-scan``), which passes on the
+layouts of make signoff at c857d50: the bank's 4 chains and the walker's 6
+each alone, and the top's 29 with the partitions inside.
 
 L2 side
 -------
@@ -762,7 +734,7 @@ not rebuilt.
      - Source
    * - ``LEVEL.gds``
      - layout, in which ``mmu`` holds the partitions and every macro
-     - the final layout of each level (mmu_r16, bank_r12, walker_r8)
+     - the final layout of each level (make signoff at c857d50)
    * - ``LEVEL.lef``
      - abstract with pins, supply straps and obstructions (see `Layers, halos and keep-outs`_)
      - for ``mmu`` written from its final database, for the partitions their views
@@ -814,17 +786,10 @@ Not checked
 
 The following were not run for this hand-off.
 
-* The hand-off Liberty of ``mmu`` against flat timing of the levels (it was
-  compared with the top's own netlist of mmu_r16 at SS and FF, see the run
-  record Partition views against flat timing), the views of bank_r12 and
-  walker_r8 against flat timing (the view script was compared on those of
-  bank_r10 and walker_r6), and every typical view.
-* The full sign-off of walker_r8, of which only the parasitics and timing
-  checks are recorded, so its static IR drop and power were not measured.
-* The ECO of mmu_r16 (mmu_r17), which was still being routed.
-* The shift simulation through every chain of the top on any layout after
-  mmu_r11, and the project's SLVT share and floorplan checks on the top's
-  layout at c857d50 (``top_checks`` in the pending list).
+* The hand-off Liberty of every level against flat timing on the layouts
+  of make signoff at c857d50 (the view script was compared with flat
+  timing on mmu_r16, bank_r10 and walker_r6, see the run record Partition
+  views against flat timing), and every typical view.
 * Static IR drop with the chip's grid above M9, dynamic drop and
   electromigration.
 * The abstracts against a chip-level router, and the spacing that the chip

@@ -8,65 +8,57 @@ macros each), walks misses in a hardened walker partition (`mmu_walker`,
 assembles them in a top level (`mmu`) that arbitrates the two lookup ports,
 steers requests to the banks, queues misses and sequences invalidations.
 
-<img src="runs/mmu_r31_routing.png" width="640" alt="routed top level mmu_r31: the top's own routing in the west strip, the channels, the back end and the control corner above the walker">
+<img src="runs/mmu_signoff_run2_routing.png" width="640" alt="routed top level of make signoff at c857d50: the top's own routing in the west strip, the channels, the back end and the control corner above the walker">
 
 The RTL was frozen at af04adb and has changed since only in the front end's
 credit count (c857d50): a hit returns its entry credit as its response
 leaves F3, and a miss as its queue entry frees, so a lookup holds its credit
 for six cycles, as the specification says (bench run `ports,hit_credits`).
 The partitions' RTL is unchanged. `make signoff` from a clean clone of main
-on this machine (record of signoff_run2) rebuilt the bank and the walker as
-bank_r13 and walker_r9: the bank's full sign-off run says **SIGNOFF PASS**
-(28 passed, setup +4.8 ps, hold +6.0 ps), and the walker's says **SIGNOFF PASS** (28 passed, setup +32.2 ps,
-hold +7.1 ps).
-The top at the new RTL needs a layout of its own. Its flow has routed it
-with no violations, and its first ECO round left 8 slew pins at SS (six on
-two scan links along the top edge, which the ECO could not reach until
-be00f3b) and setup at -12.6 ps; its second round was running at the last
-commit, so **the design is not signed off at this commit**: the top at
-c857d50 has no sign-off run, and the project's own checks have not run on
-its layout (`top_checks`). The top's
-last layout, mmu_r31, holds the RTL before c857d50; its release run said
-**SIGNOFF PASS** (30 passed), and its figures in the table below are marked
-so. The open items and their figures are listed in `signoff/pending` and
-under [Status](#status).
+on this machine (record of signoff_run2) built every level at c857d50: the
+bank and the walker repeat bank_r13 and walker_r9, and the top was routed,
+given three ECO rounds and threshold swaps on three clock buffers. Every
+level says **SIGNOFF PASS** in its full sign-off run there: the bank (28
+passed, setup +4.8 ps, hold +6.0 ps), the walker (28 passed, setup +32.2 ps,
+hold +7.1 ps) and the top (29 passed, setup +20.4 ps, hold +14.6 ps), and
+the project's own checks (`make checks`: scan shift through every chain of
+each level, SLVT share, floorplan, four-state reset, flat timing at SS and
+FF) pass on those layouts. The open items and their figures are listed in
+`signoff/pending` and under [Status](#status).
 
 ## Targets and results
 
 Figures come from the runs named, whose records are under `runs/`. Slack is
 at SS (0.63 V, 100 C) with 5% OCV, 10% on the typical-only SRAM views and the
 specification's uncertainty. Sign-off figures are from the full `signoff run`
-of each level with `--record`. The partitions' figures are those of
-bank_r13 and walker_r9, which `make signoff` at c857d50 repeated (record of
-signoff_run2, the clone at ed0f872). The top's layout figures are those of
-mmu_r31, whose RTL is the one before c857d50, built by the steps of
-`make signoff` run by hand from mmu_r20 (four ECO rounds, the threshold swaps
-and two more rounds); they stand until the top at c857d50 is signed off.
-Every figure that rests on the kit's typical-only SRAM models is an
-estimate.
+of each level with `--record` in `make signoff` at c857d50 (record of
+signoff_run2; the partitions repeat bank_r13 and walker_r9), flat figures
+from `make checks` on the same layouts. Every figure that rests on the kit's
+typical-only SRAM models is an estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | bank PASS at c857d50 (28 passed; `--release` 29 passed); walker PASS at c857d50 (28 passed; `--release` 29 passed); top at c857d50 not yet run (flow running); mmu_r31 (RTL before c857d50): `--release` SIGNOFF PASS, 30 passed | signoff_run2, `mmu_r31` |
-| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +4.8 ps, walker +32.2 ps; top +26.4 ps (`mmu_r31`) | signoff_run2; `mmu_r31` (sign-off) |
-| Hold at FF | slack at least 0 | bank +6.0 ps, walker +7.1 ps; top +10.4 ps (`mmu_r31`) | signoff_run2; `mmu_r31` (sign-off) |
-| Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | skew 35.4 ps, slew 25.8 ps (mmu_r29: 24.8 ps and 25.0 ps; mmu_r27: skew 61.5 ps) | `mmu_r31` (sign-off) |
-| Slew at the top | no pin over the limit | none at SS, TT or FF (mmu_r29: 12 at SS, worst 0.336 ns; mmu_r30: 3 at SS, worst 0.357 ns; mmu_r26: 15; mmu_r23: 45) | `mmu_r31` (sign-off) |
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (28 passed; `--release` 29 passed), walker PASS (28 passed; `--release` 29 passed), top PASS (29 passed) | signoff_run2 |
+| Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +4.8 ps, walker +32.2 ps, top +20.4 ps | signoff_run2 (sign-off) |
+| Hold at FF | slack at least 0 | bank +6.0 ps, walker +7.1 ps, top +14.6 ps | signoff_run2 (sign-off) |
+| Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | skew 5.9 ps, slew 32.5 ps | signoff_run2 (sign-off) |
+| Slew at the top | no pin over the limit | none at SS, TT or FF, in both modes | signoff_run2 (sign-off) |
 | Partition tree from its clock pin | 280 ps plus or minus 20 | bank mean 281.7 ps, skew 21.5 ps; walker 280.6 ps, 20.7 ps | `bank_r13`, `walker_r9` (sign-off) |
-| Partition clock pins at SS | at most 170 ps | 187.2 to 194.5 ps (mmu_r29: 183.2 to 188.2 ps) | `mmu_r31`, `make checks-flat` |
-| Flat insertion, skew | 595 ps, 100 ps | 513.9 ps; skew 78.0 ps at SS, 61.8 ps at FF; partitions' registers and SRAMs at 447.9 to 507.1 ps, the top's own at 436.0 to 513.9 ps (mmu_r29: skew 81.2 ps; mmu_r26: 99.0 ps; mmu_r23: 142.5 ps) | `mmu_r31`, `make checks-flat` |
-| Flat setup and hold | slack at least 0 | setup +4.8 ps at SS, hold +8.3 ps at FF | `mmu_r31`, `make checks-flat` |
-| Bank boundary (rebudget) | every port meets setup and hold in every placement | every bank port in all four placements at SS and FF (least +121.0 ps setup at SS, +28.7 ps hold at FF); walker ports meet both (+28.4 ps setup at SS, +26.5 ps hold at FF) | `mmu_r31`, `make checks-flat` |
+| Partition clock pins at SS | 140 to 170 ps | 147.4 to 152.9 ps | signoff_run2, `make checks-flat` |
+| Clock window at SS | every register and SRAM clock pin 400 to 500 ps | 405.1 to 496.7 ps | signoff_run2, `make checks-flat` |
+| Flat insertion, skew | 595 ps, 100 ps | 496.7 ps; skew 91.6 ps at SS, 64.9 ps at FF | signoff_run2, `make checks-flat` |
+| Flat setup and hold | slack at least 0 | setup +4.8 ps at SS, hold +8.3 ps at FF | signoff_run2, `make checks-flat` |
+| Bank boundary (rebudget) | every port meets setup and hold in every placement | every bank port in all four placements at SS and FF (least +128.1 ps setup at SS, +32.6 ps hold at FF); walker ports +62.6 ps setup at SS, +23.0 ps hold at FF | signoff_run2, `make checks-flat` |
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
-| Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | top: `signoff run --only ...coverage` at 2a1d826 and CI at ed0f872; bank, walker: signoff_run2 |
-| Mutants caught | at least 85% of the draw (control 70%) | top 28 of 30, bank 30 of 30, walker 26 of 30 (control 100% at each) | top: as coverage; bank, walker: signoff_run2 |
-| Static IR drop | 2% a rail at the top, 1.0% in a partition | bank 0.36%, walker 0.37%; top 1.58% VDD, 1.35% VSS with both partitions' power counted | `bank_r13`, `walker_r9`, `mmu_r31` (sign-off) |
-| Power (workload, TT) | none | bank 27.1 mW each, walker 18.7 mW (signoff_run2); top 139.2 mW in all, each partition counted at its own run's figure | `bank_r13`, `walker_r9`, `mmu_r31` (sign-off) |
-| DRC, LVS | clean | 0 violations and LVS pass at every level | `bank_r13`, `walker_r9`, `mmu_r31` (sign-off) |
-| Partition utilization | 54% | bank 53.1%, walker 52.8% | `bank_r13`, `walker_r9` (sign-off) |
-| Die area (goal) | at most 97,500 um2 | 96,893 um2 (452.5 by 214.1 um) | `mmu_r31` (sign-off) |
-| Cells | at most 67,000 (top), 38,000 (bank), 44,000 (walker) | top 32,513, bank 16,865, walker 22,073 after synthesis | `mmu_r31`, `bank_r13`, `walker_r9` (sign-off) |
+| Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | signoff_run2 (sign-off) |
+| Mutants caught | at least 85% of the draw (control 70%) | top 28 of 30, bank 30 of 30, walker 26 of 30 (control 100% at each) | signoff_run2 (sign-off) |
+| Static IR drop | 2% a rail at the top, 1.0% in a partition | bank 0.36%, walker 0.37%; top 1.58% VDD, 1.35% VSS with both partitions' power counted | signoff_run2 (sign-off) |
+| Power (workload, TT) | none | bank 27.1 mW each, walker 18.7 mW; top 139.51 mW in all, each partition counted at its own run's figure | signoff_run2 (sign-off) |
+| DRC, LVS | clean | 0 violations and LVS pass at every level | signoff_run2 (sign-off) |
+| Partition utilization | 54% | bank 53.1%, walker 52.8% | signoff_run2 (sign-off) |
+| Die area (goal) | at most 97,500 um2 | 96,893 um2 (452.5 by 214.1 um) | signoff_run2 (sign-off) |
+| Cells | at most 67,000 (top), 38,000 (bank), 44,000 (walker) | top 32,305, bank 16,865, walker 22,073 after synthesis | signoff_run2 (sign-off) |
 
 ## Use
 
@@ -94,11 +86,12 @@ in this repository, and only its SIGNOFF PASS counts as signed off.
 | `make bank-eco`, `make walker-eco` | ECO of a routed partition against sign-off's extracted parasitics (slew, setup, hold) |
 | `make top-eco-reroute`, `make top-eco-take` | ECO of the routed top against sign-off's extracted parasitics, its placement routed by the flow's own routing steps in `build/flow/mmu_eco`, which then becomes the top's folder |
 | `make top-eco-vt` | threshold swaps on the routed top for the nets over their slew limit against a sign-off run's parasitics (`MMU_ECO_SPEF`); no cell moves and no wire changes |
+| `make top-eco-clock-vt` | threshold swaps on the clock paths of the top's registers that flat timing at SS (`make checks-flat CORNER=SS`) finds later than `ECO_CLOCK_LATEST` (500 ps); no cell moves and no wire changes |
 | `make top-eco` | the same ECO routed in its own session (kept for comparison; its routing has not ended clean) |
 | `make top-finish` | the finishing steps alone from the routed top |
 | `make handoff` | the hand-off views of every level under `build/handoff`, the top's Liberty in the functional and the shift mode |
 | `make checks-flat CORNER=SS` | flat timing across the levels, with each partition port's slack and outside delay in every placement |
-| `make signoff` | every level from a clean checkout to GDS (each partition with two ECO rounds; the top with up to four ECO rounds, the threshold swaps and two more rounds, each after sign-off's timing groups, the rest skipped once those pass), sign-off of each level recorded, and the project's checks; hours, outside CI. Each step leaves a stamp in `build/steps`, so a stopped run goes on from its first unfinished step with `make signoff` again; `make signoff-status` prints each sign-off run's verdict |
+| `make signoff` | every level from a clean checkout to GDS (each partition with two ECO rounds; the top with up to four ECO rounds, the threshold swaps and two more rounds, each after sign-off's timing groups, the rest skipped once those pass, then the clock buffer swaps for registers after the window), sign-off of each level recorded, and the project's checks; hours, outside CI. Each step leaves a stamp in `build/steps`, so a stopped run goes on from its first unfinished step with `make signoff` again; `make signoff-status` prints each sign-off run's verdict |
 | `signoff run signoff/mmu_bank.toml` | sign-off of one level; give `--only` runs their own `--out` |
 
 ## Status
@@ -131,24 +124,20 @@ were over the limit after the first round, and no round could reach them
 (record of signoff_run2). Buffers that the repair after global routing
 adds along an edge get the edge nets' wider spacing only in the next
 round's routing (29 such nets in that top's first check).
-Left open at the top: the partitions' clock pins, later than the
-specification's 170 ps on mmu_r31 (187.2 to 194.5 ps), which needs the top's
-own tree moved earlier with them (record of mmu_r30; a first trial,
-mmu_c1, met 170 ps on three of the five pins, and a second, mmu_c2, on all
-five at 156.1 to 165.9 ps, with flat skew at 109.0 ps before any ECO round;
-both are in the flow since de88c08, whose routed top had the pins at 148.8
-to 164.7 ps before any ECO round, its window and skew after the rounds not
-yet measured), the
-specification's 400 to 500 ps window for every register (1,952 of the top's
-registers arrive after 500 ps on mmu_r31, up to 513.9 ps; `clock_window`),
-and one whole `make signoff` from a clean checkout: its first run
-(record of signoff_run1) gave the bank SIGNOFF PASS, found 16 slew pins at
-FF in the walker that its ECO did not judge, and stopped the top at
-detailed placement; both causes are fixed and the run was started again. Two mismatches between the
-specification and the RTL found by the bench work are listed too. The
-clock trials' patches, runs/mmu_c1.patch and runs/mmu_c2.patch, apply to
+After the rounds, flat timing at SS across the levels finds the
+top's registers that arrive after the specification's 500 ps window, and
+`make top-eco-clock-vt` swaps the buffers on their clock paths to a faster
+threshold variant, from the leaf up while the register is late and only
+where a net feeds that one branch (flow/mmu/eco_clock_vt.tcl, step
+mmu-clock of `make signoff`): at c857d50 it took flat skew from 102.9 to
+91.6 ps and the latest register from 508.0 to 496.7 ps with three buffers.
+The clock trials' patches, runs/mmu_c1.patch and runs/mmu_c2.patch, apply to
 flow/mmu/cts.tcl and flow/mmu/grt.tcl of b53f712; both changes are in the
-flow since de88c08, and the patches are kept for the trials' records only. Every open
+flow since de88c08, and the patches are kept for the trials' records only.
+`make signoff` needed more than one session (it resumes from its stamps),
+and after one stop the third ECO round's last steps were run by hand with
+the commands of its make target (`release_runs`). Two mismatches between
+the specification and the RTL found by the bench work are listed too. Every open
 item and its figure is in `signoff/pending`.
 
 `make top-cells-picture` and `make top-routing-picture` (with
@@ -189,16 +178,10 @@ top of mmu_r18, the best routed databases on record. What is open:
 Main builds the top with a clock tree for each of its regions (mmu_r20),
 ECO rounds on sign-off's parasitics routed by the flow's own steps, and
 threshold swaps and load splits on the routed top. Since c857d50 the top's
-RTL differs from mmu_r31's (the front end's credit count), so the top needs
-the layout that `make signoff` builds at that commit (record of
-signoff_run2). What is open on main:
+RTL differs from mmu_r31's (the front end's credit count); `make signoff`
+at that commit built and signed off every level (record of signoff_run2).
+What is open on main:
 
-- the top at c857d50: its layout, its sign-off and the project's checks on
-  it (`top_checks`, `release_runs`);
-- the partitions' clock pins over 170 ps on mmu_r31 (`partition_clock_pins`;
-  148.8 to 164.7 ps on make signoff's routed top at de88c08 before its ECO
-  rounds), and the top's and the walker's registers after the window's
-  500 ps (`clock_window`: up to 513.9 ps and 507.1 ps on mmu_r31);
 - the walker's rtl check failed in five full runs at four jobs on an
   earlier machine and passed in two at five jobs on the same database; the
   cause was not found, and the failure has not come back in any of the
@@ -206,11 +189,9 @@ signoff_run2). What is open on main:
   2026-12-28), so it is no longer a pending row; it stays listed here as
   a weakness of unknown cause (record of signoff_run2, Walker rtl check
   tried again);
-- no whole `make signoff` run that ended (`make signoff` resumes from its
-  stamps; its runs are recorded in runs/signoff_run1.rst and
-  runs/signoff_run2.rst); `signoff run --release` said SIGNOFF PASS on the
-  bank, the walker and mmu_r31, each on its database on record
-  (`release_runs`);
+- `make signoff` ran to its end at c857d50, but over three sessions and
+  with the last steps of one ECO round run by hand after a stop
+  (`release_runs`; runs/signoff_run2.rst);
 - the specification's mismatches with the RTL (`walk_cache_state`,
   `walk_start_sweep`) and the bank's test pin side (`bank_test_pins`);
 - two mutants of the top's draw that the bench does not catch: one (the
