@@ -489,3 +489,13 @@ FF the partitions' pins arrive at 100.5 to 110.4 ps.
 
 The ECO scripts that earlier layouts needed and this one did not (``make top-eco``, the routed-ECO
 variant kept for comparison; the threshold swaps of round 5, skipped here) stay in the tree.
+
+Hand-off views
+--------------
+
+``make handoff -j 3`` on the final layouts (18:26 to 19:20, beside the checks, the top's release
+run and CI) ended with ``PASS handoff: 36 files``. Read back from the written Liberty: in
+``mmu_ff.lib`` (functional) the 29 ``scan_in`` bits have no timing group and each ``scan_out``
+bit one; in ``mmu_shift_ss.lib`` and ``mmu_shift_ff.lib`` each ``scan_in`` bit has a setup and a
+hold arc (58 groups) and each ``scan_out`` bit two clock-to-output arcs; ``scan_en`` and
+``test_mode`` have none in either mode.
