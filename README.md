@@ -38,7 +38,7 @@ typical-only SRAM models is an estimate.
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (28 passed; `--release` 29 passed), walker PASS (28 passed; `--release` 29 passed), top PASS (29 passed) | signoff_run2 |
+| Sign-off verdict | SIGNOFF PASS at every level | bank PASS (28 passed; `--release` 29 passed), walker PASS (28 passed; `--release` 29 passed), top PASS (29 passed; `--release` 30 passed) | signoff_run2 |
 | Core clock, setup at SS | 1.111 ns, slack at least 0 | bank +4.8 ps, walker +32.2 ps, top +20.4 ps | signoff_run2 (sign-off) |
 | Hold at FF | slack at least 0 | bank +6.0 ps, walker +7.1 ps, top +14.6 ps | signoff_run2 (sign-off) |
 | Clocks at the top | port register skew at most 55.6 ps, clock-pin slew at TT at most 60 ps | skew 5.9 ps, slew 32.5 ps | signoff_run2 (sign-off) |
@@ -191,7 +191,8 @@ What is open on main:
   a weakness of unknown cause (record of signoff_run2, Walker rtl check
   tried again);
 - `make signoff` ran to its end at c857d50, but over three sessions and
-  with the last steps of one ECO round run by hand after a stop
+  with the last steps of one ECO round run by hand after a stop; the
+  `--release` runs of all three levels on its layouts said SIGNOFF PASS
   (`release_runs`; runs/signoff_run2.rst);
 - the specification's mismatches with the RTL (`walk_cache_state`,
   `walk_start_sweep`) and the bank's test pin side (`bank_test_pins`);
