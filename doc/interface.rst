@@ -331,15 +331,18 @@ Invalidation
 An address invalidation covers the translations of ``lpid`` and ``pid`` for
 the addresses in the range of ``size`` bytes that holds ``epn``, aligned to
 its size. A translation of a larger page is covered only for the addresses in
-that range. A process invalidation covers the translations of ``lpid`` and
-``pid``, a partition invalidation those of ``lpid``, and an all-invalidation
-every translation. Each also removes the walk-cache entries above those
-translations. For an address invalidation these are the walk-cache entries
-of its IDs whose range overlaps its own. Cached partition- and process-table
-entries are removed by process, partition and all-invalidations, and not by
-address invalidations, so software sends one of those kinds after changing
-such an entry. Software that changes a directory or leaf entry in place must
-invalidate it with at least the page's size.
+that range. An address invalidation smaller than 1 GB also removes each cached
+4 KB piece of a 1 GB translation of its IDs in the same 1 GB region whose
+address bits 21:12 equal those of an address in its range. A process
+invalidation covers the translations of ``lpid`` and ``pid``, a partition
+invalidation those of ``lpid``, and an all-invalidation every translation.
+Each also removes the walk-cache entries above those translations. For an
+address invalidation these are the walk-cache entries of its IDs whose range
+overlaps its own. Cached partition- and process-table entries are removed by
+process, partition and all-invalidations, and not by address invalidations, so
+software sends one of those kinds after changing such an entry. Software that
+changes a directory or leaf entry in place must invalidate it with at least
+the page's size.
 
 One invalidation is accepted at a time. ``inv_ready`` is low from the
 acceptance until the cycle of its ``inv_done``, in which it can already be

@@ -108,7 +108,7 @@ slot, since only then is its way known.
    * - 4
      - ``INV_SET``
      - ``cmd_set``, ``cmd_aux`` ``lpid``, ``cmd_data`` 29:0 effective address bits 51:22, 49:30 ``pid``, 51:50 size
-     - invalidates each way of the set that an address invalidation covers
+     - invalidates each way of the set that the ``INV_SET`` covers (below)
    * - 5
      - ``SWEEP``
      - ``cmd_set``, ``cmd_aux`` ``lpid``, ``cmd_data`` 19:0 ``pid``, 21:20 kind

@@ -253,7 +253,7 @@ seven cycles at the head of the queue, which the bank model confirms.
      - returns the walk result to ``cmd_port`` through B4
    * - ``INV_SET``, ``SWEEP``
      - read the set
-     - at the B3 edge clear the valid bit of each covered way
+     - at the B3 edge clear the valid bit of each covered way, and for an ``INV_SET`` of each way that holds a 1 GB translation of its IDs in its 1 GB region
    * - ``FLASH``
      - clears every valid bit at the end of the slot
      - 
