@@ -1072,6 +1072,52 @@ module mmu_tb;
   end
 
   //
+  // walk request ready at the walker's partition boundary
+  //
+  // Partition boundaries (Walker): the walker acts on a walk request one edge
+  // after its handshake, frees a result's engine one edge after the result's
+  // transfer, and loads wr_ready high only when an engine will still be free
+  // one cycle later, after the request in its boundary flops has taken its
+  // engine. Seen at its ports, with wr_ready high at edge k: the handshakes up
+  // to edge k-2, one more if wr_ready was high at edge k-1 (whether or not
+  // wr_valid was), and the request that edge k may take, less the transfers up
+  // to edge k-3, must fit in the WALK_ENGINES engines. So with one engine left
+  // wr_ready is never high at two edges in a row. The top's miss queue never
+  // offers two requests back to back, so only this check sees a ready that
+  // promises an engine twice.
+  int walker_taken;      // handshakes up to the previous edge
+  int walker_taken_2;    // handshakes up to edge k-2
+  int walker_freed;      // transfers up to the previous edge
+  int walker_freed_2;    // transfers up to edge k-2
+  int walker_freed_3;    // transfers up to edge k-3
+  bit walker_ready_1;    // wr_ready at the previous edge
+  int walker_ready_checks;
+
+  always @(posedge clk) begin
+    if (!dut.u_walker.rst_n) begin
+      walker_taken = 0;
+      walker_taken_2 = 0;
+      walker_freed = 0;
+      walker_freed_2 = 0;
+      walker_freed_3 = 0;
+      walker_ready_1 = 1'b0;
+    end else begin
+      if (dut.u_walker.wr_ready) begin
+        walker_ready_checks++;
+        if (walker_taken_2 + int'(walker_ready_1) + 1 - walker_freed_3 > WALK_ENGINES)
+          fail($sformatf("walker wr_ready high with no engine left: %0d walks taken up to two edges ago, ready at the last edge %0b, %0d results transferred up to three edges ago, %0d engines",
+                         walker_taken_2, walker_ready_1, walker_freed_3, WALK_ENGINES));
+      end
+      walker_taken_2 = walker_taken;
+      walker_freed_3 = walker_freed_2;
+      walker_freed_2 = walker_freed;
+      if (dut.u_walker.wr_valid && dut.u_walker.wr_ready) walker_taken++;
+      if (dut.u_walker.wd_valid && dut.u_walker.wd_ready) walker_freed++;
+      walker_ready_1 = dut.u_walker.wr_ready;
+    end
+  end
+
+  //
   // AXI4-Lite master and monitor
   //
 
@@ -2937,6 +2983,7 @@ module mmu_tb;
              inv_accept_count, inv_done_count, inv_abandoned, core_resets, l2_abandoned);
     if (old_answers > 0) $display("%0d responses carried a translation from before a remap", old_answers);
     $display("%0d lookups of resident pages checked as hits", resident_checked);
+    $display("%0d edges of walker wr_ready checked against its free engines", walker_ready_checks);
     if (accepted_total[0] + accepted_total[1] == 0) fail("no lookup was accepted");
     if (hit_latency_errors > 3) fail($sformatf("%0d hits in all answered at another latency than %0d cycles",
                                                hit_latency_errors, HIT_LATENCY));
