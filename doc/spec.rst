@@ -349,15 +349,17 @@ entry, and installs the root base and size in the lowest invalid entry, else
 in the entries in turn. The walk then probes the walk cache once. The walk
 cache holds 256 entries in two ``fakeram7_64x256``, each row holding two
 128-bit entries, so each macro has 64 sets of two ways. Both macros are read
-in the same cycle at different addresses. One holds entries that point to
-leaf tables, indexed by the effective-address bits just above the largest
+in the same cycle at different addresses. One holds entries that point to leaf
+tables, indexed by the effective-address bits just above the largest
 leaf-table span, and the other holds entries of the upper levels, indexed by
-the bits above the level-1 span. An entry holds the partition and process
-ID, the effective-address prefix and its length (level sizes vary by tree),
-and the next-level base and size. The deepest matching entry lets the walk
-skip the levels above it. Valid bits (256) and one replacement bit for each
-set and macro (128) are flops. The macros have no write mask, so an install
-reads its row just before writing it.
+the bits above the level-1 span. An entry holds the partition and process ID,
+the effective-address prefix and its length (level sizes vary by tree), and
+the next-level base and size. The deepest matching entry lets the walk skip
+the levels above it. Each entry's valid bit is held in its macro row. Each
+macro has one replacement bit, a flop that flips with every install into that
+macro. An install replaces the entry of the same partition and process ID,
+prefix and length, else an invalid way, else the way that the bit names. The
+macros have no write mask, so an install reads its row just before writing it.
 
 Directory entries whose range leaves 1 to 9 page-number bits untranslated
 are cached in the leaf macro, and those that leave 10 to 18 in the upper
@@ -406,16 +408,17 @@ lookup. ``wi_hold`` is high from the first such restart until every
 restarted walk has sent its result, and since it holds ``inv_ready`` low, a
 walk is restarted at most once.
 
-Until the walk cache has finished an invalidation, a walk-cache hit is
-treated as a miss when the invalidation covers the walk's partition ID and,
-for address and process invalidations, its process ID, so during an address
+Until the walk cache has finished an invalidation, a walk-cache hit is treated
+as a miss when the invalidation covers the walk's partition ID and, for
+address and process invalidations, its process ID, so during an address
 invalidation every hit of its process walks the tables again. An address
-invalidation removes every walk-cache entry whose range overlaps the range
-of the page, entries for larger regions around it and smaller regions inside
-it alike, visiting each set of each macro that can hold such an entry.
-Process and partition invalidations visit the 64 sets of each macro, and an
-all-invalidation clears every valid bit at once. ``wi_done`` pulses when the
-walk cache has finished and every marked walk has restarted.
+invalidation removes every walk-cache entry whose range overlaps the range of
+the page, entries for larger regions around it and smaller regions inside it
+alike, visiting each set of each macro that can hold such an entry. Process,
+partition and all-invalidations visit the 64 sets of each macro. Each visit
+reads the row and writes it back with the covered entries' valid bits cleared.
+``wi_done`` pulses when the walk cache has finished and every marked walk has
+restarted.
 
 The back end holds ``wd_ready`` low from the acceptance through the cycle of
 the handshake W, so the earliest result that it can take is taken at W+2,

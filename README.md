@@ -194,8 +194,9 @@ What is open on main:
   with the last steps of one ECO round run by hand after a stop; the
   `--release` runs of all three levels on its layouts said SIGNOFF PASS
   (`release_runs`; runs/signoff_run2.rst);
-- the specification's mismatches with the RTL (`walk_cache_state`,
-  `walk_start_sweep`) and the bank's test pin side (`bank_test_pins`);
+- walk starts held back while a walk-cache sweep runs, a throughput loss
+  with no wrong result (`walk_start_sweep`), and the bank's test pin side
+  (`bank_test_pins`);
 - two mutants of the top's draw that the bench does not catch: one (the
   walk-cache leaf macro's chip enable held high) changes no port trace in
   any bench run, and the other (walk starts taken by fixed priority) changes
