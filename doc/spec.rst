@@ -1030,12 +1030,7 @@ test behaves as in a run of its own. Sign-off takes at most twelve runs for
 each design, which is why tests are paired. The top and the bank run the
 first eleven runs and ``+test=bank_state``. The walker runs the first eleven
 and ``+test=walk_tables``. Every run also checks
-that a lookup of a resident translation hits and issues no L2 read, and, at
-the walker's ports inside the top, that ``wr_ready`` is high only while an
-engine will still be free after the request in the walker's boundary flops
-has taken its own (:doc:`partitions`, Walker), so never at two edges in a
-row with one engine left. The top's miss queue never offers two walk
-requests back to back, so no check at the top's ports sees that rule. A fill
+that a lookup of a resident translation hits and issues no L2 read. A fill
 into a set that may be full can evict any other page that the set has held,
 and the residency model counts it so. The response is compared with the
 entry that was resident when the lookup was accepted, because a store's

@@ -5,22 +5,29 @@ The walker's mutant 30 (bit 2 of ``~alloc_grant`` stuck at 1 in ``alloc_spare``)
 every bench run of signoff_run2: with engine 2 the only idle engine, ``wr_ready`` is high in
 consecutive cycles, against Partition boundaries (Walker: with one engine left it is high in
 every second cycle), but the top's miss queue never offers two walk requests back to back, so
-no check at the top's ports saw it. The bench now checks the rule at the walker's own ports
-(commits 8aa0ab8 and 062fabc). Neither the RTL nor the layouts changed; every run below
-used the bench of 062fabc.
+no check at the top's ports saw it. Commits 8aa0ab8 and 062fabc added a check of the rule at
+the walker's own ports to the top bench. Neither the RTL nor the layouts changed; every run
+below used the bench of 062fabc.
+
+Outcome: the check caught the mutant in every run and passed on the design, but sign-off's
+design check fails a bench that reaches inside the design (``fail bench/inside: 1 places where
+the bench reaches inside the design: tb/mmu_tb.sv:1080 bind mmu_walker``, CI on a clean clone
+of dcdffe7, function step). The runs below had left the design check out (``--only
+bench,coverage,mutants``), so they did not show it. The check was taken out of the bench
+again; the walker's draw is back at 26 of 30 caught, with mutant 30 a survivor.
 
 The check
 ---------
 
-``mmu_tb_walker_ready`` (in the bench's main file) is bound to every ``mmu_walker`` instance.
-It counts handshakes (``wr_valid`` and ``wr_ready``) and result transfers (``wd_valid`` and
-``wd_ready``) and, at each edge k where ``wr_ready`` is high, fails when the handshakes up to
-edge k-2, one more if ``wr_ready`` was high at edge k-1, and the request that edge k may take,
-less the transfers up to edge k-3, exceed the four engines. The walker acts on a request one
-edge after its handshake and frees a result's engine one edge after its transfer (Partition
-boundaries, Walker), so a ready loaded as that section states meets the bound, and a walker
-that frees an engine later than stated only makes it looser for itself. A reset clears the
-counts. The bench's summary prints the edges checked, or, in a build with no ``mmu_walker``
+``mmu_tb_walker_ready`` (in the bench's main file at 062fabc) was bound to every ``mmu_walker``
+instance. It counted handshakes (``wr_valid`` and ``wr_ready``) and result transfers
+(``wd_valid`` and ``wd_ready``) and, at each edge k where ``wr_ready`` is high, failed when the
+handshakes up to edge k-2, one more if ``wr_ready`` was high at edge k-1, and the request that
+edge k may take, less the transfers up to edge k-3, exceed the four engines. The walker acts on
+a request one edge after its handshake and frees a result's engine one edge after its transfer
+(Partition boundaries, Walker), so a ready loaded as that section states meets the bound, and a
+walker that frees an engine later than stated only makes it looser for itself. A reset cleared
+the counts. The bench's summary printed the edges checked, or, in a build with no ``mmu_walker``
 instance (the top's mutant builds, which flatten the whole top), that the check was not made.
 
 A first form read ``dut.u_walker`` by hierarchical name. Its gate simulation of the top did
@@ -88,6 +95,6 @@ gate simulation, on the walker's netlists in those of mmu and mmu_walker.
 What this does not change
 -------------------------
 
-The sign-off reports of make signoff (signoff_run2) were made with the bench of c857d50; no
-full sign-off or release run was repeated with this bench. The three remaining survivors of
-the walker and the two of the top stay as signoff_run2 describes them.
+The sign-off reports of make signoff (signoff_run2) were made with the bench of c857d50, which
+is again the bench on main. The figures above describe a bench that sign-off does not accept
+and are not the project's figures.

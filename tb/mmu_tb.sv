@@ -1072,21 +1072,6 @@ module mmu_tb;
   end
 
   //
-  // walk request ready at the walker's partition boundary
-  //
-  // mmu_tb_walker_ready (below) is bound to each mmu_walker instance. A build
-  // in which the walker is flattened into the top has no such instance, and
-  // the summary then says that the check was not made.
-  bind mmu_walker mmu_tb_walker_ready u_tb_walker_ready (
-    .clk(clk),
-    .rst_n(rst_n),
-    .wr_valid(wr_valid),
-    .wr_ready(wr_ready),
-    .wd_valid(wd_valid),
-    .wd_ready(wd_ready)
-  );
-
-  //
   // AXI4-Lite master and monitor
   //
 
@@ -2952,8 +2937,6 @@ module mmu_tb;
              inv_accept_count, inv_done_count, inv_abandoned, core_resets, l2_abandoned);
     if (old_answers > 0) $display("%0d responses carried a translation from before a remap", old_answers);
     $display("%0d lookups of resident pages checked as hits", resident_checked);
-    if (walker_ready_bound) $display("%0d edges of walker wr_ready checked against its free engines", walker_ready_checks);
-    else $display("walker wr_ready not checked: this build has no mmu_walker instance (flattened)");
     if (accepted_total[0] + accepted_total[1] == 0) fail("no lookup was accepted");
     if (hit_latency_errors > 3) fail($sformatf("%0d hits in all answered at another latency than %0d cycles",
                                                hit_latency_errors, HIT_LATENCY));
@@ -2963,60 +2946,4 @@ module mmu_tb;
     $finish;
   end
 
-endmodule
-
-// Partition boundaries (Walker): the walker acts on a walk request one edge
-// after its handshake, frees a result's engine one edge after the result's
-// transfer, and loads wr_ready high only when an engine will still be free one
-// cycle later, after the request in its boundary flops has taken its engine.
-// Seen at its ports, with wr_ready high at edge k: the handshakes up to edge
-// k-2, one more if wr_ready was high at edge k-1 (whether or not wr_valid
-// was), and the request that edge k may take, less the transfers up to edge
-// k-3, must fit in the WALK_ENGINES engines. So with one engine left wr_ready
-// is never high at two edges in a row. The top's miss queue never offers two
-// requests back to back, so no check at the top's ports sees a ready that
-// promises the last engine twice.
-module mmu_tb_walker_ready
-  import mmu_pkg::*;
-  import mmu_tb_ref::*;
-(
-  input logic clk,
-  input logic rst_n,
-  input logic wr_valid,
-  input logic wr_ready,
-  input logic wd_valid,
-  input logic wd_ready
-);
-  int taken;      // handshakes up to the previous edge
-  int taken_2;    // handshakes up to edge k-2
-  int freed;      // transfers up to the previous edge
-  int freed_2;    // transfers up to edge k-2
-  int freed_3;    // transfers up to edge k-3
-  bit ready_1;    // wr_ready at the previous edge
-
-  initial walker_ready_bound = 1'b1;
-
-  always @(posedge clk) begin
-    if (!rst_n) begin
-      taken = 0;
-      taken_2 = 0;
-      freed = 0;
-      freed_2 = 0;
-      freed_3 = 0;
-      ready_1 = 1'b0;
-    end else begin
-      if (wr_ready) begin
-        walker_ready_checks++;
-        if (taken_2 + int'(ready_1) + 1 - freed_3 > WALK_ENGINES)
-          fail($sformatf("walker wr_ready high with no engine left: %0d walks taken up to two edges ago, ready at the last edge %0b, %0d results transferred up to three edges ago, %0d engines",
-                         taken_2, ready_1, freed_3, WALK_ENGINES));
-      end
-      taken_2 = taken;
-      freed_3 = freed_2;
-      freed_2 = freed;
-      if (wr_valid && wr_ready) taken++;
-      if (wd_valid && wd_ready) freed++;
-      ready_1 = wr_ready;
-    end
-  end
 endmodule

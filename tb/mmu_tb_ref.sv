@@ -49,10 +49,6 @@ package mmu_tb_ref;
   int errors = 0;
   int error_limit = 300;
 
-  // the walker's wr_ready check: set by its bound instance, edges checked
-  bit walker_ready_bound = 1'b0;
-  int walker_ready_checks = 0;
-
   // repeats of one message are counted, and only the first few printed
   int error_kinds [string];
 

@@ -52,7 +52,7 @@ typical-only SRAM models is an estimate.
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
 | Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | signoff_run2 (sign-off) |
-| Mutants caught | at least 85% of the draw (control 70%) | top 28 of 30, bank 30 of 30 (signoff_run2, sign-off); walker 27 of 30 (walker_ready, with the bench's walker ready check); control 100% at each | signoff_run2, walker_ready |
+| Mutants caught | at least 85% of the draw (control 70%) | top 28 of 30, bank 30 of 30, walker 26 of 30 (control 100% at each) | signoff_run2 (sign-off) |
 | Static IR drop | 2% a rail at the top, 1.0% in a partition | bank 0.36%, walker 0.37%; top 1.58% VDD, 1.35% VSS with both partitions' power counted | signoff_run2 (sign-off) |
 | Power (workload, TT) | none | bank 27.1 mW each, walker 18.7 mW; top 139.51 mW in all, each partition counted at its own run's figure | signoff_run2 (sign-off) |
 | DRC, LVS | clean | 0 violations and LVS pass at every level | signoff_run2 (sign-off) |
@@ -202,14 +202,14 @@ What is open on main:
   any bench run, and the other (walk starts taken by fixed priority) changes
   only the order of walk starts, which the specification does not state
   (record of signoff_run2);
-- three mutants of the walker's draw that the bench does not catch (27 of
-  30 caught, record of walker_ready): two change no port trace in any bench
-  run and are equivalent by reading (a level bit flipped only where it is
-  reloaded or flipped back, a span compare for spans the leaf macro never
-  holds), and one (probes always before a walk-cache sweep) changes only
-  the L2 read order, which the specification leaves free (record of
-  signoff_run2). The fourth of signoff_run2 (a spare-engine term stuck, so
-  that `wr_ready` rises in consecutive cycles with one engine left) is now
-  caught by the bench's check of `wr_ready` at the walker's ports
-  (specification, Verification); the sign-off reports of signoff_run2 were
-  made with the bench before that check.
+- four mutants of the walker's draw that the bench does not catch (26 of
+  30 caught): two change no port trace in any bench run and are
+  equivalent by reading (a level bit flipped only where it is reloaded or
+  flipped back, a span compare for spans the leaf macro never holds); one
+  (probes always before a walk-cache sweep) changes only the L2 read order,
+  which the specification leaves free; and one (a spare-engine term stuck)
+  lets `wr_ready` rise in consecutive cycles against Partition boundaries
+  (Walker), seen only at the walker's own ports (record of signoff_run2).
+  A check of that rule at the walker's ports inside the top bench caught it
+  in every run, but sign-off's design check refuses a bench that reaches
+  inside the design, so it was taken out again (record of walker_ready).
