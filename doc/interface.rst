@@ -77,7 +77,7 @@ Ports
    * - ``l2_req_cmp``, ``l2_req_swap``
      - out
      - 64, 64
-     - compare and swap values of a compare-and-swap
+     - compare and swap values of a compare-and-swap; of no meaning for a read, and free to change while a read waits for ``l2_req_ready``
    * - ``l2_rsp_valid``, ``l2_rsp_ready``
      - in, out
      - 1, 1
@@ -280,14 +280,14 @@ untranslated bits left, and must be 4 KB, 64 KB, 2 MB or 1 GB, otherwise it
 gives no translation. The bits of ``rpn`` below the page size are ignored,
 and the response carries the real page number of the 4 KB piece.
 
-A leaf whose ``perm`` refuses the access gives the permission status and is
-not updated. Otherwise, when ``ref`` is clear, or ``chg`` is clear and the
-access is a store, the block sends a compare-and-swap of the leaf's word with
-``l2_req_cmp`` equal to the word read and ``l2_req_swap`` equal to it with
-``ref`` set, and ``chg`` set for a store. The swap succeeded when the returned
-word equals ``l2_req_cmp``. After a failed swap the leaf is read again and
-checked again. A response with ``l2_rsp_err`` ends the walk with the machine
-check status.
+A leaf of one of these sizes whose ``perm`` refuses the access gives the
+permission status and is not updated. Otherwise, when ``ref`` is clear, or
+``chg`` is clear and the access is a store, the block sends a compare-and-swap
+of the leaf's word with ``l2_req_cmp`` equal to the word read and
+``l2_req_swap`` equal to it with ``ref`` set, and ``chg`` set for a store. The
+swap succeeded when the returned word equals ``l2_req_cmp``. After a failed
+swap the leaf is read again and checked again. A response with ``l2_rsp_err``
+ends the walk with the machine check status.
 
 L2 port
 -------

@@ -194,20 +194,20 @@ taken one edge after the first. A result is loaded into the ``wd_*`` flops
 only while they are empty, so results come at most every second cycle. The
 result's engine is freed one edge after the transfer.
 
-The walker takes an invalidation one edge after its handshake, at edge W+1
-for a handshake at edge W. On that edge it marks each walk in flight whose
-partition ID matches, and for process and address invalidations whose
-process ID matches too. A finished walk whose result has not been
-transferred counts as in flight. When the result on ``wd_valid`` belongs to
-a marked walk, ``wd_valid`` falls at W+1 without a transfer and the walk
-restarts like the others. On the same edge process, partition and
-all-invalidations clear the matching process-table cache entries. A marked
-walk installs nothing that it has read. If it has a read outstanding, it
-waits for the response and drops it, and then restarts at the process-table
-lookup. Until the walk cache has finished the invalidation, walk-cache hits
-are treated as misses as the specification (Invalidation) states, and an address
-invalidation removes every walk-cache entry whose range overlaps the
-page's.
+The walker takes an invalidation one edge after its handshake, at edge W+1 for
+a handshake at edge W. On that edge it marks each walk in flight whose
+partition ID matches, and for process and address invalidations whose process
+ID matches too. An all-invalidation marks every walk in flight. A finished
+walk whose result has not been transferred counts as in flight. When the
+result on ``wd_valid`` belongs to a marked walk, ``wd_valid`` falls at W+1
+without a transfer and the walk restarts like the others. On the same edge
+process, partition and all-invalidations clear the matching process-table
+cache entries. A marked walk installs nothing that it has read. If it has a
+read outstanding, it waits for the response and drops it, and then restarts at
+the process-table lookup. Until the walk cache has finished the invalidation,
+walk-cache hits are treated as misses as the specification (Invalidation)
+states, and an address invalidation removes every walk-cache entry whose range
+overlaps the page's.
 
 The back end holds ``wd_ready`` low from the acceptance of an invalidation
 through the cycle of the handshake W, so the earliest result that it can

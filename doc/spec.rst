@@ -395,16 +395,16 @@ the walker and places the bank commands.
 
 The walker captures ``wi_valid`` and its own ``wi_ready`` in boundary flops
 and takes the invalidation one edge after their handshake, at edge W+1 for a
-handshake at edge W. At that edge it marks each walk in flight whose
-partition ID matches, and for process and address invalidations whose
-process ID matches too. A walk whose result is finished but not yet
-transferred to the back end counts as in flight, and a result of a marked
-walk that waits on ``wd_valid`` is withdrawn at W+1. At the same edge a
-process, partition or all-invalidation clears the matching process-table
-cache entries, and the walk cache starts its own part. A marked walk
-installs nothing that it has read. If a read of it is outstanding, it waits
-for that response and drops it, and then restarts at the process-table cache
-lookup. ``wi_hold`` is high from the first such restart until every
+handshake at edge W. At that edge it marks each walk in flight whose partition
+ID matches, and for process and address invalidations whose process ID matches
+too. An all-invalidation marks every walk in flight. A walk whose result is
+finished but not yet transferred to the back end counts as in flight, and a
+result of a marked walk that waits on ``wd_valid`` is withdrawn at W+1. At the
+same edge a process, partition or all-invalidation clears the matching
+process-table cache entries, and the walk cache starts its own part. A marked
+walk installs nothing that it has read. If a read of it is outstanding, it
+waits for that response and drops it, and then restarts at the process-table
+cache lookup. ``wi_hold`` is high from the first such restart until every
 restarted walk has sent its result, and since it holds ``inv_ready`` low, a
 walk is restarted at most once.
 
@@ -1035,6 +1035,19 @@ into a set that may be full can evict any other page that the set has held,
 and the residency model counts it so. The response is compared with the
 entry that was resident when the lookup was accepted, because a store's
 refill can set C between the answer and the check.
+
+The walker also has a testbench of its own, ``mmu_walker_tb``, which sign-off
+runs beside the top-level testbench for ``mmu_walker``. It offers a walk
+request in every cycle that ``wr_ready`` allows, which the miss queue never
+does, against an L2 model with 1 to 30 cycles of latency and a page-table
+image of every page size and of malformed entries. It checks the ready rule
+of :doc:`partitions` (Walker) at each edge, one result with its own
+``wr_id`` for each request, results at most every second cycle, ``wi_ready``
+never high in two cycles in a row, the withdrawal of covered results, L2
+identifiers never reused while outstanding, and each result's status and
+entry against the image. ``+test=saturate`` runs plain traffic and
+``+test=saturate,invalidate,errors +seed=2`` adds invalidations of every
+kind, L2 errors, stray responses and long request backpressure.
 
 The ``review`` test works four cases of the protocol models through the RTL
 with a fixed L2 latency, so that each walk's reads are known.

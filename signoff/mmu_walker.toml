@@ -17,6 +17,13 @@ sdc = ["constraints/mmu_walker.sdc"]
 name = "shift"
 sdc = ["constraints/mmu_walker.sdc"]
 
+# the walker alone with walk requests offered in every cycle, which the top's miss queue never does
+[[extra_bench]]
+top = "mmu_walker_tb"
+files = ["tb/mmu_walker_tb.sv"]
+plusargs = ["+test=saturate", "+test=saturate,invalidate,errors +seed=2"]
+timescale = "1ns/1ps"
+
 [[macro]]
 name = "fakeram7_64x256"
 model = ["tb/models/fakeram7_64x256.sv"]
