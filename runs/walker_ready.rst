@@ -14,7 +14,7 @@ design check fails a bench that reaches inside the design (``fail bench/inside: 
 the bench reaches inside the design: tb/mmu_tb.sv:1080 bind mmu_walker``, CI on a clean clone
 of dcdffe7, function step). The runs below had left the design check out (``--only
 bench,coverage,mutants``), so they did not show it. The check was taken out of the bench
-again; the walker's draw is back at 26 of 30 caught, with mutant 30 a survivor.
+again, and the walker got a testbench of its own instead (below).
 
 The check
 ---------
@@ -92,9 +92,48 @@ Every one of the 96 run logs of each gate simulation prints the edges checked (5
 for mmu, 592 to 19,240 for mmu_walker, 592 to 49,131 for mmu_bank), so the check ran in every
 gate simulation, on the walker's netlists in those of mmu and mmu_walker.
 
+The walker's own testbench
+--------------------------
+
+The rule is now checked by a testbench of the walker alone, ``tb/mmu_walker_tb.sv``
+(dfe0fc8), which drives ``mmu_walker`` as ``dut`` through its ports only and which
+signoff/mmu_walker.toml lists as ``[[extra_bench]]`` with two runs. It offers a request in every
+cycle that ``wr_ready`` allows and checks the same bound as above at every edge, besides the
+results, invalidations and L2 port against a page-table image (specification, Verification).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - RTL
+     - With mutant 30 (a copy of the RTL)
+   * - ``+test=saturate``
+     - pass, 3,119 cycles, 323 walks, 392 edges checked, all four engines busy at 2,090 edges
+     - fail at cycle 148: ``wr_ready high with 5 engines promised of 4``
+   * - ``+test=saturate,invalidate,errors +seed=2``
+     - pass, 3,302 cycles, 119 walks, 209 edges checked, 13 invalidations
+     - fail at cycle 123, the same error
+
+Seeds 3 to 40 of both runs (scratch, outside sign-off) pass on the RTL and fail with the mutant.
+``signoff run signoff/mmu_walker.toml --only lock,design,bench,coverage,mutants -j 8`` on
+dfe0fc8::
+
+  PASS  design       14 of 14 items passed, 1 s
+  PASS  bench        15 of 15 items passed, 290 s
+  PASS  coverage     3 of 3 items passed, 294 s
+  PASS  mutants      2 of 2 items passed, 490 s
+        note: all: 86.7% by the design's own bench alone, which is what binds at a release
+        note: survivor 0 (all): ...
+        note: survivor 1 (all): ...
+        note: survivor 7 (all): ...
+
+So the walker's draw is caught at 27 of 30 (90.0%) with both testbenches, and at 26 of 30
+(86.7%) by the top-level testbench alone, which is what a release run counts.
+Gate simulation of the walker's final layout of make signoff with this configuration
+(``--only gatesim -j 8``) passed, 24 of 24 items in 309 s; it runs the top-level testbench only.
+
 What this does not change
 -------------------------
 
-The sign-off reports of make signoff (signoff_run2) were made with the bench of c857d50, which
-is again the bench on main. The figures above describe a bench that sign-off does not accept
-and are not the project's figures.
+The sign-off and release reports of make signoff (signoff_run2) were made before the walker's
+testbench was added, with the same top-level testbench as on main.

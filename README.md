@@ -52,7 +52,7 @@ typical-only SRAM models is an estimate.
 | Lookups per 1,000 cycles | at least 2,000 | 2,000 | bench `test=workload` |
 | Hit latency | at most 8 cycles | 7 cycles | bench `test=workload` |
 | Line and branch coverage | at least 90% | top 100%, 99.5%; bank 100%, 100%; walker 100%, 99.6% | signoff_run2 (sign-off) |
-| Mutants caught | at least 85% of the draw (control 70%) | top 28 of 30, bank 30 of 30, walker 26 of 30 (control 100% at each) | signoff_run2 (sign-off) |
+| Mutants caught | at least 85% of the draw (control 70%) | top 28 of 30, bank 30 of 30 (signoff_run2, sign-off); walker 27 of 30 with its own testbench, 26 of 30 by the top-level testbench alone, which binds at a release (walker_ready); control 100% at each | signoff_run2, walker_ready |
 | Static IR drop | 2% a rail at the top, 1.0% in a partition | bank 0.36%, walker 0.37%; top 1.58% VDD, 1.35% VSS with both partitions' power counted | signoff_run2 (sign-off) |
 | Power (workload, TT) | none | bank 27.1 mW each, walker 18.7 mW; top 139.51 mW in all, each partition counted at its own run's figure | signoff_run2 (sign-off) |
 | DRC, LVS | clean | 0 violations and LVS pass at every level | signoff_run2 (sign-off) |
@@ -202,14 +202,13 @@ What is open on main:
   any bench run, and the other (walk starts taken by fixed priority) changes
   only the order of walk starts, which the specification does not state
   (record of signoff_run2);
-- four mutants of the walker's draw that the bench does not catch (26 of
-  30 caught): two change no port trace in any bench run and are
-  equivalent by reading (a level bit flipped only where it is reloaded or
-  flipped back, a span compare for spans the leaf macro never holds); one
-  (probes always before a walk-cache sweep) changes only the L2 read order,
-  which the specification leaves free; and one (a spare-engine term stuck)
-  lets `wr_ready` rise in consecutive cycles against Partition boundaries
-  (Walker), seen only at the walker's own ports (record of signoff_run2).
-  A check of that rule at the walker's ports inside the top bench caught it
-  in every run, but sign-off's design check refuses a bench that reaches
-  inside the design, so it was taken out again (record of walker_ready).
+- three mutants of the walker's draw that neither testbench catches (27 of
+  30 caught, record of walker_ready): two change no port trace in any
+  bench run and are equivalent by reading (a level bit flipped only where
+  it is reloaded or flipped back, a span compare for spans the leaf macro
+  never holds), and one (probes always before a walk-cache sweep) changes
+  only the L2 read order, which the specification leaves free (record of
+  signoff_run2). A fourth (a spare-engine term stuck, so that `wr_ready`
+  promises the last engine twice) is caught only by the walker's own
+  testbench, which sign-off does not count at a release, so a release run
+  of the walker still lists it as a survivor (26 of 30, above the bar).
