@@ -68,10 +68,10 @@ bench, coverage and mutants through `signoff`, the bank's parity and
 multiple-hit proof, takes the bank through global placement with its
 constraint, macro, supply and plan checks, and runs the early sign-off of
 every level. The long steps run side by side. It prints `N passed, N
-failed`; on a clean clone of commit 976de86 with an empty HOME and
-NUM_CORES=4 it gave 8 passed, 0 failed in 18.5 minutes (1,110 s; bench
-648 s, coverage 665 s, mutants 1,107 s), beside `make handoff` and the top's
-release run.
+failed`; on a clean clone of commit d19868b with an empty HOME and
+NUM_CORES=4 it gave 8 passed, 0 failed in 19.4 minutes (1,165 s; bench
+696 s, coverage 709 s, mutants 1,162 s). It runs the function checks of the
+top only, so the walker's own testbench runs in the walker's sign-off.
 
 `signoff` is a tool the project needs: it is installed on the machine, not
 in this repository, and only its SIGNOFF PASS counts as signed off.
