@@ -194,6 +194,12 @@ What is open on main:
   with the last steps of one ECO round run by hand after a stop; the
   `--release` runs of all three levels on its layouts said SIGNOFF PASS
   (`release_runs`; runs/signoff_run2.rst);
+- the walk cache's valid bits in flops and an all-invalidation that clears
+  them at once are not built: an all-invalidation sweeps the 64 rows of
+  both macros, 135 cycles from acceptance to `inv_done` on an idle block
+  and 199 for one taken right after a core reset, and a walk started 3
+  cycles after its acceptance answers in 164 cycles against 61 on an idle
+  block (`walk_cache_state`; runs/walk_cache_state.rst);
 - walk starts held back while a walk-cache sweep runs, a throughput loss
   with no wrong result (`walk_start_sweep`), and the bank's test pin side
   (`bank_test_pins`);
